@@ -1,0 +1,2 @@
+tb/rip_model_pkg.sv
+tests/model_selftest.sv
