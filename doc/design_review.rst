@@ -1,0 +1,237 @@
+========================
+Narew-RIP Design Review
+========================
+
+--------------
+1  Method
+--------------
+
+The architecture of Narew-RIP was reviewed against its requirements before
+design work, by reviewers who had no part in the plan. They worked concrete
+cases through it step by step (area and pins against the floorplan, budgets
+across boundaries and corners, clocks, power, and the design's own hazards) and
+reported only faults that they could show with a failing case. A second review
+of the revised plan followed. Each fault is fixed in the Narew-RIP
+Specification and the Narew-RIP Interface Specification as recorded below.
+
+A finding is serious when it gives a wrong result, loses data or stalls the
+block, and minor when it affects accuracy, a corner case or a budget that has
+a ready fix. Each finding is covered by a testbench run, named by its test
+(``+test=NAME``), or by a layout run. The testbench runs are listed below.
+Each run checks the ports against the reference model.
+
+=================  ==============================================================
+Test               Content
+=================  ==============================================================
+``workload``       all four streams from the same cycle, groups of the full-rate
+                   size, point rate and activity for power
+``frames``         back-to-back frames, markers, short groups, reference-pose
+                   changes from frame to frame, FIFO full during readout
+``knots``          knot framing, gaps, old knots, span ends, clamping, wrap
+``banks``          point sequences on one and two banks, stride-8 rows, random
+                   order
+``contention``     simultaneous requests, back-pressure on the image streams
+``ring``           back-to-back frames, retry, read and fetch, held commits
+``resets``         each reset alone and both together at minimum length,
+                   mid-traffic and from a random state, access in the first
+                   cycle after release, traffic before enable
+``edges``          arithmetic limits: full angle range, range limit, saturation
+=================  ==============================================================
+
+--------------------
+2  First review
+--------------------
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 38 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first group of frame F+1 requests its pose right after F's
+       end-of-frame header, but the frame parity flips only after F's
+       2,048-cycle readout. The group gets F's reference pose and is
+       misplaced by the motion between frames (about 2 m at 20 m/s and 10 Hz). A reference pose
+       written word by word can also be read half written.
+     - Serious
+     - The ingress keeps a frame parity of its own, toggled by an accepted
+       end-of-frame marker and sent as ``preq_frame``. FIFO reads stop after the
+       marker until the readout is done. Reference poses load from a staging set
+       by one commit, and the ingress parity is shown in the status registers.
+     - ``frames``
+   * - R2
+     - An end-of-frame header requests a pose. The next group's header, one
+       cycle later, finds a request outstanding and its request is never
+       sent. The partition stalls at each frame boundary.
+     - Serious
+     - A header-only group sends no request and takes no slot. A one-entry
+       deferred-request register keeps the next header's request, and a further
+       header is refused while it is full. Groups shorter than the full-rate
+       size run below one point per cycle.
+     - ``frames``
+   * - R3
+     - The knot store has no defined outcome at its ends. Knots carry no time,
+       a request before the fourth knot reads unwritten SRAM, a request older
+       than the oldest knot reads one 256 segments newer, the newest segment
+       needs a knot past the newest, and a knot write can fall between a check
+       and its reads.
+     - Serious
+     - The first knot's segment number is set on the ring, and each knot
+       carries the low 16 bits of its segment number. The store keeps a
+       newest-segment counter and a knot count. At issue the request waits, is clamped or is
+       clamped and flagged. The four knots are read in one burst, and knots are
+       written only in free cycles from a holding register.
+     - ``knots``
+   * - R4
+     - Points to rows r, r+8 and r+16 of one word column share a bank. The
+       third arrives while the one-entry buffer is full, with 20 to 40 stages
+       behind it that ``pt_tready`` cannot hold, and an update is lost. The
+       order A, B, A in one bank loses A's first update when the stale entry
+       drains over the newer write.
+     - Serious
+     - Two-entry write buffer per bank, draining when the bank is not read. A
+       buffered or merging word never uses the bank port. Forwarding from the
+       previous merge, then the buffer, then the SRAM. A point needing a third
+       entry waits in a two-entry skid, and a registered stall freezes the
+       pipeline back to the FIFO read.
+     - ``banks``
+   * - R5
+     - With I = 32 and L = 64 the fourth of four simultaneous requests waits 96
+       cycles. Its pose arrives 160 cycles after the header and the 128-entry
+       FIFO fills for 32 cycles. With four multipliers 80 beats are lost.
+     - Serious
+     - L + 3 I must not exceed 120 cycles, from an itemized multiply count and
+       a written schedule. ``SPLINE_MULTIPLIERS`` is chosen to meet that bound
+       first, and the full-rate group size is derived.
+     - ``workload``, ``contention``
+   * - R6
+     - A ring write taken while the core is in reset is applied after the
+       reset, and a second write within one handshake finds the bridge busy and
+       is dropped without a sign.
+     - Serious
+     - One holding register per bridge. A frame for a busy node, or a node in
+       core reset, passes on with retry status and the host repeats it. A
+       transfer cut by a core reset takes effect before it or not at all.
+     - ``ring``, ``resets``
+   * - R7
+     - After a core reset between points of a group the ingress takes the next
+       point as a header, with a random timestamp or end-of-frame bit. A reset
+       after one knot beat shifts all later knots by a beat.
+     - Serious
+     - Headers carry 1 in bit 63 and points 0. After a reset the ingress
+       discards beats up to the next header and counts them. A knot is kept
+       only with ``kn_tlast`` on its third beat and a valid segment number.
+       ``im_tuser`` marks the first image word.
+     - ``resets``
+   * - R8
+     - CORDIC A's horizontal range carries the CORDIC gain of about 1.6468
+       while z does not. Elevation and range are then wrong (3.48 degrees
+       instead of 5.71).
+     - Minor
+     - The gain is removed by a constant multiply before CORDIC B and from the
+       final range.
+     - ``edges``
+   * - R9
+     - A real point with range code 0x3FFF reads out as an empty cell.
+     - Minor
+     - Range codes of 0x3FFF and above are dropped and counted.
+     - ``edges``
+   * - R10
+     - An asynchronously asserted reset can cut a beat that the source counts
+       as sent, and ring nodes with separate synchronizers can leave reset one
+       cycle apart and cut the first frame.
+     - Minor
+     - Each reset is synchronized once on both edges at the top and reaches
+       each level through the same number of stages. Ready and valid outputs
+       are low in reset.
+     - ``resets``
+   * - R11
+     - The stock 256 x 64 model ORs writes, and the initialization pass leaves
+       unknowns. The stock register-file model has one address port against a
+       1R1W view.
+     - Minor
+     - The wrappers carry models of the project with plain writes and a stated
+       read-during-write behaviour.
+     - ``resets``, ``frames``
+   * - R12
+     - ``pt_tready`` rises 256 cycles after reset, before the host can set the
+       cell map.
+     - Minor
+     - Each partition leaves reset disabled until it is enabled on the ring.
+     - ``resets``
+   * - R13
+     - The knot stream runs 430 to 540 um from the west pins to the centre,
+       which leaves about 290 ps of wire after the 515 ps outside budget. M4
+       misses by about 20 ps.
+     - Minor
+     - The knot wires run on M6 with strong repeaters. A register at the west
+       end on a matched clock branch is the fallback.
+     - Placed and routed timing of ``kn_*`` at the top
+
+--------------------
+3  Second review
+--------------------
+
+The second review covered the revised plan. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 38 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - P1 and P3 go to word W and P2 to another bank, back to back. P3 finds W
+       in the write buffer at lookup, the entry drains before P3 merges, and P3
+       merges into an old copy of W. P1's update is lost.
+     - Serious
+     - The buffered word is captured at lookup and updated by any later merge
+       to the same word, or the entry is kept until the dependent point has
+       merged.
+     - ``banks``
+   * - S2
+     - One discarded knot leaves the expected segment number behind, and every
+       later knot fails the check and is discarded.
+     - Serious
+     - Gap recovery. A knot up to 2\ :sup:`15` - 1 segments ahead of the
+       expected one is accepted, the knot count restarts at 1 and
+       ``KNOT_GAP`` is set.
+     - ``knots``
+   * - S3
+     - ECO b makes every request wait that needs a knot past the newest, which
+       includes requests that the requirement still clamps and evaluates.
+     - Serious
+     - ECO b waits only when the timestamp is more than 2\ :sup:`K` ticks past
+       the newest knot's time. All other requests keep the base clamp.
+     - ECO b testbench run
+   * - S4
+     - With 256 knots stored the next write goes to the slot of the oldest
+       knot, which the span check still accepts. A request can then read the new
+       knot in its place.
+     - Serious
+     - At most 255 knots are usable, and the slot of the next write is never in
+       the accepted span.
+     - ``knots``
+   * - S5
+     - The host can commit a new reference pose while a request of the old
+       frame still needs the old one.
+     - Serious
+     - A commit is held while the pose is in use, and the in-use bits are shown
+       in ``SENSOR_STATUS``.
+     - ``ring``, ``frames``
+   * - S6
+     - A clamped request keeps its unclamped u, and the position within the
+       clamped segment is undefined.
+     - Minor
+     - Clamping replaces u, with 0xFFFF past the newest knot and 0 before the
+       oldest.
+     - ``knots``

@@ -1,0 +1,679 @@
+===================================
+Narew-RIP Interface Specification
+===================================
+
+------------
+1  Ports
+------------
+
+1.1  Top ports
+~~~~~~~~~~~~~~
+
+The ports of ``rip_top`` are listed below. N is 0 to 3, and stream N belongs to
+partition ``u_partN``. The port budgets are given in the Narew-RIP
+Specification, section 9.4.
+
+=================================================  ====  =====  ======  ============
+Port                                               Dir   Width  Edge    Clock
+=================================================  ====  =====  ======  ============
+``clk``                                            in    1      west
+``ring_clk``                                       in    1      west
+``rst_n``                                          in    1      west    asynchronous
+``ring_rst_n``                                     in    1      west    asynchronous
+``scan_en``                                        in    1      west
+``scan_in``                                        in    8      west    shift
+``scan_out``                                       out   8      west    shift
+``kn_tdata``                                       in    64     west    ``clk``
+``kn_tvalid``, ``kn_tlast``                        in    1      west    ``clk``
+``kn_tready``                                      out   1      west    ``clk``
+``ring_in_data``                                   in    16     west    ``ring_clk``
+``ring_in_sof``                                    in    1      west    ``ring_clk``
+``ring_out_data``                                  out   16     west    ``ring_clk``
+``ring_out_sof``                                   out   1      west    ``ring_clk``
+``ptN_tdata``                                      in    64     north   ``clk``
+``ptN_tvalid``, ``ptN_tlast``                      in    1      north   ``clk``
+``ptN_tready``                                     out   1      north   ``clk``
+``imN_tdata``                                      out   64     south   ``clk``
+``imN_tvalid``, ``imN_tlast``, ``imN_tuser``       out   1      south   ``clk``
+``imN_tready``                                     in    1      south   ``clk``
+=================================================  ====  =====  ======  ============
+
+1.2  Partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+The ports of ``rip_part`` are listed below. Edges are those of the partition
+before mirroring. The port delays are given in the Narew-RIP Specification,
+section 9.3.
+
+=================================================  ====  =====  ======  ============
+Port                                               Dir   Width  Edge    Clock
+=================================================  ====  =====  ======  ============
+``clk``, ``ring_clk``                              in    1      north
+``rst_n``                                          in    1      north   ``clk``
+``ring_rst_n``                                     in    1      north   ``ring_clk``
+``scan_en``                                        in    1      north
+``scan_in``                                        in    8      north   shift
+``scan_out``                                       out   8      north   shift
+``pt_tdata``                                       in    64     north   ``clk``
+``pt_tvalid``, ``pt_tlast``                        in    1      north   ``clk``
+``pt_tready``                                      out   1      north   ``clk``
+``ring_in_data``                                   in    16     north   ``ring_clk``
+``ring_in_sof``                                    in    1      north   ``ring_clk``
+``ring_out_data``                                  out   16     north   ``ring_clk``
+``ring_out_sof``                                   out   1      north   ``ring_clk``
+``im_tdata``                                       out   64     south   ``clk``
+``im_tvalid``, ``im_tlast``, ``im_tuser``          out   1      south   ``clk``
+``im_tready``                                      in    1      south   ``clk``
+``preq_valid``                                     out   1      east    ``clk``
+``preq_time``                                      out   32     east    ``clk``
+``preq_frame``                                     out   1      east    ``clk``
+``pose_valid``                                     in    1      east    ``clk``
+``pose_data``                                      in    192    east    ``clk``
+=================================================  ====  =====  ======  ============
+
+1.3  Port rules
+~~~~~~~~~~~~~~~
+
+Each partition port is registered next to the pin, and a path across the
+boundary has a flop on each side. ``pt_tready`` and ``kn_tready`` are functions
+of registered state only and have no combinational path from ``tvalid`` or
+``tdata``. The image stream outputs come straight from flops. A stream transfer
+takes place at a rising edge of ``clk`` with ``tvalid`` and ``tready`` both
+high. In the RTL ``scan_out`` is tied low, and the stitched netlist drives it.
+Port behaviour around a reset is given in the Narew-RIP Specification,
+section 2.2.
+
+-----------------
+2  Point stream
+-----------------
+
+2.1  Beats and groups
+~~~~~~~~~~~~~~~~~~~~~
+
+A group is one header beat and then its point beats, with ``pt_tlast`` on the
+last beat. The header beat is laid out as follows.
+
+=========  ===================  ==========================================
+Bits       Field                Format
+=========  ===================  ==========================================
+[31:0]     timestamp            unsigned ticks
+[32]       live                 1 for a point of the live sweep
+[33]       end of frame         used only in a header-only group
+[62:34]    ignored
+[63]       header               1
+=========  ===================  ==========================================
+
+A point beat is laid out as follows.
+
+=========  ===================  ==========================================
+Bits       Field                Format
+=========  ===================  ==========================================
+[15:0]     x                    signed, 4 mm LSB
+[31:16]    y                    signed, 4 mm LSB
+[47:32]    z                    signed, 4 mm LSB
+[62:48]    ignored
+[63]       header               0
+=========  ===================  ==========================================
+
+A header with ``pt_tlast`` is a header-only group, which sends no pose request
+and takes no pose slot. With its end-of-frame bit set it is the end-of-frame
+marker of the frame. With the bit clear it is accepted and has no effect. The
+end-of-frame bit of a header that has points is ignored.
+
+After a core reset the ingress discards beats until the next header and counts
+each in ``DISCARDED_BEATS``. A point beat that arrives where a header is
+expected, after a beat with ``pt_tlast``, is discarded and counted in the same
+way. A source must not send a header inside a group, and the outcome of one is
+not specified.
+
+2.2  Acceptance
+~~~~~~~~~~~~~~~
+
+``pt_tready`` is low while any of the following holds:
+
+* the core domain is in reset,
+* the initialization pass of the image runs,
+* ``CTRL.enable`` is 0,
+* the FIFO is full,
+* the ingress expects a header next and the deferred-request register is full.
+
+A partition takes one beat per cycle while its groups hold at least the
+full-rate group size of points (Narew-RIP Specification, section 5), except
+while its image is read out.
+
+2.3  Pose requests
+~~~~~~~~~~~~~~~~~~
+
+The ingress keeps a frame parity, ``ingress_parity``, which is 0 after reset
+and toggles when an end-of-frame marker is accepted. When a header with points
+is accepted and no request is outstanding and a pose slot is free,
+``preq_valid`` is high for one cycle two cycles later, with ``preq_time`` equal
+to the timestamp and ``preq_frame`` equal to ``ingress_parity`` at acceptance.
+Otherwise the timestamp and parity are kept in the deferred-request register
+and sent as soon as no request is outstanding and a slot is free.
+
+A request is outstanding from ``preq_valid`` until its ``pose_valid``. A slot is
+occupied from its request until the group's last point has passed the
+transform. A group is processed only once its pose is in a slot.
+
+-------------------
+3  Pose interface
+-------------------
+
+``pose_valid`` is a one-cycle pulse. ``pose_data`` is registered at the port
+and loaded into the next pose slot. Poses arrive in request order, and a
+``pose_valid`` with no outstanding request is ignored. ``pose_data`` holds
+twelve 16-bit values, value i at bits [16 i + 15 : 16 i], as listed below.
+
+=========  ===============  ===============================================
+i          Value            Format
+=========  ===============  ===============================================
+0 to 8     R[r][c]          rotation, row major (i = 3 r + c), signed Q1.14
+9          tx               translation, signed, 4 mm LSB
+10         ty               translation, signed, 4 mm LSB
+11         tz               translation, signed, 4 mm LSB
+=========  ===============  ===============================================
+
+----------------------
+4  Point arithmetic
+----------------------
+
+The point path is exact to the bit. Each sum is formed in full before it is
+rounded or saturated. The following notation is used here and in section 8.
+
+::
+
+   rnd(v, s) = (v + 2^(s-1)) >>> s          arithmetic shift, rounds half up
+   satW(v)   = v clamped to the W-bit signed range
+
+4.1  Transform
+~~~~~~~~~~~~~~
+
+With the pose of the point's group and the point (x, y, z), for r = 0 to 2:
+
+::
+
+   X_r = sat18(rnd(R[r][0]*x + R[r][1]*y + R[r][2]*z + (t_r << 14), 14))
+
+X_r is 18-bit signed with a 4 mm LSB.
+
+4.2  CORDIC A
+~~~~~~~~~~~~~
+
+CORDIC A works in vectoring mode on (X_0, X_1) with a 20-bit angle z that wraps
+modulo 2^20.
+
+::
+
+   if X_0 < 0:  x = -X_0, y = -X_1, z = 2^19
+   else:        x =  X_0, y =  X_1, z = 0
+   x = x << 2,  y = y << 2                  1 mm LSB, 22-bit signed registers
+
+   for i = 0 .. 15:
+      if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + T[i]
+      else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - T[i]
+
+   az = z[19:4]                             16-bit binary angle, unsigned
+   h  = (x * 39797 + 2^15) >>> 16           horizontal range, 1 mm LSB
+
+The angle table is T[i] = round(2^20 atan(2^-i) / (2 pi)), rounded half away
+from zero, and 39797 = round(2^16 / 1.6467602581) removes the CORDIC gain. The
+table values are listed below.
+
+====  =======  ====  =======  ====  =======  ====  =======
+i     T[i]     i     T[i]     i     T[i]     i     T[i]
+====  =======  ====  =======  ====  =======  ====  =======
+0     131072   4     10417    8     652      12    41
+1     77376    5     5213     9     326      13    20
+2     40884    6     2607     10    163      14    10
+3     20753    7     1304     11    81       15    5
+====  =======  ====  =======  ====  =======  ====  =======
+
+4.3  CORDIC B
+~~~~~~~~~~~~~
+
+CORDIC B runs the same sixteen iterations on x = h, y = X_2 << 2 and z = 0.
+
+::
+
+   el = z[19:4]                             16-bit binary angle, two's complement
+   r  = (x * 39797 + 2^15) >>> 16           range, 1 mm LSB
+   rc = r >> 3                              range code, 8 mm LSB
+
+4.4  Cell map
+~~~~~~~~~~~~~
+
+::
+
+   col = ((az - AZ_ORIGIN) mod 2^16) >> AZ_SHIFT
+   row = ((el - EL_ORIGIN) mod 2^16) >> EL_SHIFT
+
+The point is dropped and counted in ``DROPPED_POINTS`` when col >= 128,
+row >= 64 or rc >= 0x3FFF. The code 0x3FFF marks an empty cell.
+
+-----------
+5  Image
+-----------
+
+5.1  Cells, words and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell is 16 bits, laid out as follows.
+
+=========  ==============  ==========================================
+Bits       Field           Meaning
+=========  ==============  ==========================================
+[13:0]     range code      8 mm LSB, 0x3FFF when empty
+[14]       live            live flag of the point's group
+[15]       parity          frame parity at the time of writing
+=========  ==============  ==========================================
+
+A word holds the four cells of row r at columns 4 k to 4 k + 3, the cell at
+column 4 k + j in bits [16 j + 15 : 16 j]. With k = col >> 2, word (r, k) is
+stored in bank (r + k) mod 8 at address {r[5:0], k[4:3]}.
+
+5.2  Update
+~~~~~~~~~~~
+
+The image has a frame parity, ``image_parity``, which is 0 after reset. A cell
+is stale when its parity bit differs from ``image_parity``. In the base
+revision a point with range code rc replaces its cell when the cell is stale or
+the cell's range code is larger than rc. The new cell is
+{``image_parity``, live, rc}. The points of one partition take effect in the
+order in which they were accepted on ``pt_tdata``, and the image equals the
+result of applying them one after another whatever the bank timing. The rule
+of ECO a is given in the Narew-RIP Specification, section 12.2.
+
+5.3  Initialization
+~~~~~~~~~~~~~~~~~~~
+
+After each core reset an initialization pass writes all words of all banks
+to four cells {1, 0, 0x3FFF}, which are stale for parity 0. It takes 256 cycles.
+``pt_tready`` stays low until it ends, and ``STATUS.init_done`` is then set.
+
+5.4  Readout and image stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout starts when the end-of-frame marker reaches the image update and
+all points accepted before it have been written. The points accepted after the
+marker belong to the next frame. The 2,048 words are sent in raster order, word
+w = 32 r + k for w = 0 to 2047. Each word shows stale cells as
+{``image_parity``, 0, 0x3FFF} and other cells as stored, and the shown word
+is written back. The side bits of the stream are listed below.
+
+==============  ============================================
+Signal          Value
+==============  ============================================
+``im_tuser``    1 on word 0 only
+``im_tlast``    1 on word 2047 only
+==============  ============================================
+
+With ``im_tready`` held high the words are sent in consecutive cycles. After
+word 2047 is accepted, ``image_parity`` flips, ``FRAMES`` is incremented and
+FIFO reads resume. ``STATUS.readout_active`` is set from the start of the
+readout until then.
+
+-----------------------------
+6  Knot stream and store
+-----------------------------
+
+6.1  Beats
+~~~~~~~~~~
+
+A knot is three beats on ``kn_tdata`` with ``kn_tlast`` on the third. The beats
+are laid out as follows. All fields are signed.
+
+======  =========  ========  ================================================
+Beat    Bits       Field     Format
+======  =========  ========  ================================================
+0       [15:0]     w         quaternion, Q1.14
+0       [31:16]    x         quaternion, Q1.14
+0       [47:32]    y         quaternion, Q1.14
+0       [63:48]    z         quaternion, Q1.14
+1       [15:0]     dx        rotation-vector delta, Q1.14 radians
+1       [31:16]    dy        rotation-vector delta, Q1.14 radians
+1       [47:32]    dz        rotation-vector delta, Q1.14 radians
+1       [63:48]    seg       low 16 bits of the knot's segment number s
+2       [15:0]     px        position, 4 mm LSB
+2       [31:16]    py        position, 4 mm LSB
+2       [47:32]    pz        position, 4 mm LSB
+2       [63:48]              ignored
+======  =========  ========  ================================================
+
+The delta of knot s is the rotation vector of q(s-1)\ :sup:`-1` q(s), computed
+by the host.
+
+6.2  Checks
+~~~~~~~~~~~
+
+If ``kn_tlast`` comes on beat 0 or 1, or beat 2 comes without it, the knot is
+discarded together with all beats up to and including the next beat with
+``kn_tlast``, which may be the beat that ended it early. The knot is counted
+in ``DISCARDED_KNOTS``, ``FLAGS.KNOT_DISCARDED`` is set and the ingress starts
+again at beat 0.
+
+A complete knot is checked against the expected segment number, which is
+NEWEST + 1, or ``KNOT_BASE`` while the store is empty. With
+diff = (seg - expected[15:0]) mod 2\ :sup:`16` the outcome is as follows.
+
+=====================  ==========================================================
+diff                   Outcome
+=====================  ==========================================================
+0                      accepted as knot ``expected``
+1 to 2^15 - 1          gap, accepted as knot ``expected + diff``, COUNT restarts
+                       at 1, ``FLAGS.KNOT_GAP`` set
+2^15 to 2^16 - 1       old or repeated knot, discarded and counted,
+                       ``FLAGS.KNOT_DISCARDED`` set
+=====================  ==========================================================
+
+6.3  Store
+~~~~~~~~~~
+
+A knot is kept in a 192-bit holding register. ``kn_tready`` is low while the
+holding register is full and while the core domain is in reset. The three
+fields are written to the quaternion, delta and position SRAMs at slot
+s mod 256 in one cycle, and NEWEST and COUNT move in the cycle after that write.
+NEWEST is a 32-bit segment number, and COUNT saturates at 256.
+
+-------------------------------
+7  Pose requests at the top
+-------------------------------
+
+7.1  Segment and position
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Knots are spaced at 2\ :sup:`K` ticks, with K = ``CTRL.knot_shift``, and knot s
+lies at time s 2\ :sup:`K`. A request at timestamp t uses knots n - 1 to n + 2,
+with the segment n and the position u given below in 32-bit arithmetic.
+
+::
+
+   n = t >> K
+   u = ((t << (32 - K)) >> 16) & 0xFFFF     low K bits of t, left aligned
+
+For K below 16 the low bits of u are 0.
+
+7.2  Span check and clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Segment numbers are compared modulo 2\ :sup:`32 - K`, with the difference read
+as a signed (32 - K)-bit number. With USABLE = min(COUNT, 255) and
+OLDEST = NEWEST - USABLE + 1, a request is handled as follows at issue, from the
+registered state of the store.
+
+===========================  ========================  ==========  ===================
+Condition                    Action                    u'          Flag
+===========================  ========================  ==========  ===================
+COUNT < 4                    waits, not issued
+n + 2 > NEWEST               n' = NEWEST - 2           0xFFFF
+n - 1 < OLDEST               n' = OLDEST + 1           0           ``CLAMP_OLD``
+otherwise                    n' = n                    u
+===========================  ========================  ==========  ===================
+
+The four knots n' - 1 to n' + 2 are read from slots (n' - 1 + k) mod 256 in one
+burst of four consecutive cycles. The rule of ECO b is given in the Narew-RIP
+Specification, section 12.3.
+
+7.3  Arbiter and pose output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter has one pending-request register per partition, filled from the
+registered ``preq_*`` inputs. It serves pending requests round-robin, starting
+after the partition served last, and with ``u_part0`` first after a reset. The
+pose of a request leaves on the 193-bit output register of its partition as a
+one-cycle ``pose_valid`` with ``pose_data``.
+
+-------------------------
+8  Spline arithmetic
+-------------------------
+
+Each operand is 18-bit signed, products and sums are exact, and each named
+value is rounded once. Knots k = 0 to 3 are segments n' - 1 + k, with quaternion
+q_k = (w, x, y, z), delta d_k = (dx, dy, dz) and position p_k = (px, py, pz).
+The reference pose is selected by sensor and ``preq_frame``, with A the rotation
+row major in Q1.14 and b the translation in 4 mm.
+
+::
+
+   Q_k = q_k << 2,  D_k = d_k << 2                          Q1.16
+
+   1  Basis
+      U1 = u,  U2 = rnd(u*u, 16),  U3 = rnd(U2*u, 16)
+      B_j = rnd(K_j0*65536 + K_j1*U1 + K_j2*U2 + K_j3*U3, 16)
+         K_0 = (10923, -32768,  32768, -10923)
+         K_1 = (43691,      0, -65536,  32768)
+         K_2 = (10923,  32768,  32768, -32768)
+         K_3 = (    0,      0,      0,  10923)
+      C1 = B1 + B2 + B3,  C2 = B2 + B3,  C3 = B3
+
+   2  Position, c = x, y, z
+      P_c = sat18(rnd(B0*p_0[c] + B1*p_1[c] + B2*p_2[c] + B3*p_3[c], 16))
+
+   3  Exponential maps, j = 1 .. 3
+      H_jc = sat18(rnd(C_j * D_j[c], 17))
+      S_j  = sat18(rnd(H_jx^2 + H_jy^2 + H_jz^2, 16))
+      W_j  = 65536 - ((S_j + 1) >>> 1)
+      E_j  = (W_j, H_jx, H_jy, H_jz)
+
+   4  Quaternion product a (x) b, each component sat18(rnd(sum, 16)) of
+      w = aw*bw - ax*bx - ay*by - az*bz
+      x = aw*bx + ax*bw + ay*bz - az*by
+      y = aw*by - ax*bz + ay*bw + az*bx
+      z = aw*bz + ax*by - ay*bx + az*bw
+      F = Q_0 (x) E_1,  G = E_2 (x) E_3,  Rq = F (x) G
+
+   5  Rotation matrix, ab in {xx, yy, zz, xy, xz, yz, wx, wy, wz}
+      P_ab = sat18(rnd(Rq_a * Rq_b, 16))
+      M00 = sat18(65536 - 2(P_yy + P_zz))   M01 = sat18(2(P_xy - P_wz))
+      M02 = sat18(2(P_xz + P_wy))           M10 = sat18(2(P_xy + P_wz))
+      M11 = sat18(65536 - 2(P_xx + P_zz))   M12 = sat18(2(P_yz - P_wx))
+      M20 = sat18(2(P_xz - P_wy))           M21 = sat18(2(P_yz + P_wx))
+      M22 = sat18(65536 - 2(P_xx + P_yy))
+
+   6  Inverse reference pose, A' = A << 2
+      Out[r][c] = sat16(rnd(A'[r][0]*M0c + A'[r][1]*M1c + A'[r][2]*M2c, 18))
+      T_r = sat16(rnd(A'[r][0]*P_x + A'[r][1]*P_y + A'[r][2]*P_z, 16) + b_r)
+
+   7  pose_data: Out row major as i = 0 .. 8, T_0, T_1, T_2 as i = 9 .. 11
+
+Note that P_x, P_y and P_z in step 6 are the position of step 2, not the
+products of step 5. Any schedule that computes exactly these values may be
+used.
+
+---------------------------
+9  Configuration ring
+---------------------------
+
+9.1  Frame format
+~~~~~~~~~~~~~~~~~
+
+A frame is two beats, a header beat with ``sof`` = 1 and then a data beat with
+``sof`` = 0 in the next ``ring_clk`` cycle. A beat with ``sof`` = 0 that does
+not follow a header is idle and passes unchanged. Frames may follow back to
+back. The header is laid out as follows.
+
+=========  =========  ==========================================================
+Bits       Field      Values
+=========  =========  ==========================================================
+[15:14]    cmd        00 none, 01 write, 10 read, 11 fetch
+[13:12]    status     00 open, 01 done, 10 retry, 11 error
+[11:8]     hop        node number when sent
+[7:0]      address    register address
+=========  =========  ==========================================================
+
+The nodes are numbered in ring order as listed below.
+
+======  ==============
+Node    Block
+======  ==============
+0       ``u_part0``
+1       ``u_part1``
+2       top
+3       ``u_part2``
+4       ``u_part3``
+======  ==============
+
+9.2  Handling
+~~~~~~~~~~~~~
+
+Each node delays both beats by one ``ring_clk`` cycle and passes the header
+with hop decremented by 1, modulo 16. A node handles a frame when the incoming
+hop is 0, cmd is not 00 and status is 00. It then sets the status and, for a
+fetch, the data beat. Otherwise it changes nothing but the hop. A frame thus
+returns on ``ring_out`` five cycles after it was sent, with hop equal to the
+node number minus 5, modulo 16, and the host reads the status there. The
+outcomes are listed below.
+
+=======  ===============================================  ========  ==========================
+cmd      Condition at the node                            Status    Data beat and effect
+=======  ===============================================  ========  ==========================
+write    core domain in reset, or bridge busy             retry     unchanged, no effect
+write    otherwise                                        done      unchanged, register
+                                                                    written
+read     core domain in reset, or bridge busy             retry     unchanged, no effect
+read     otherwise                                        done      unchanged, read started
+fetch    last read complete, its data held                done      replaced by the read data
+fetch    read still in progress                           retry     unchanged
+fetch    no read accepted since the ring reset, or the    error     unchanged
+         last read cut by a core reset
+=======  ===============================================  ========  ==========================
+
+Read data is held until the next read starts, and a fetch may be repeated.
+
+9.3  Bridge
+~~~~~~~~~~~
+
+A node reaches its registers through a bridge with a ring-side holding register
+and a four-phase request and acknowledge, each direction through a
+``rip_sync2``. The bridge is busy from the acceptance of a frame until the
+acknowledge has been seen low again. The ring side learns that the core domain
+is in reset through a ``rip_sync2`` of the core's internal reset. A core reset
+returns the core side to idle, and the ring side drops its request and returns
+to idle once it sees that reset. A transfer cut by the reset therefore takes
+effect before it or not at all. A ring reset returns the ring side to idle, and
+the core side then sees the request low.
+
+Registers are 16 bits wide. At an unmapped address a write is ignored and a
+read returns 0. Read-only registers ignore writes, and write-only registers
+read as 0. A core-side write takes effect in one core cycle.
+
+---------------------
+10  Register maps
+---------------------
+
+10.1  Partition registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nodes 0, 1, 3 and 4 hold the partition registers listed below. Counters
+saturate at 0xFFFF unless they are said to wrap.
+
+=======  ===================  ======  =======  ================================================
+Addr     Name                 Access  Reset    Fields
+=======  ===================  ======  =======  ================================================
+0x00     ``CTRL``             rw      0x0000   [0] enable
+0x01     ``AZ_ORIGIN``        rw      0x0000   [15:0] azimuth of column 0
+0x02     ``EL_ORIGIN``        rw      0x0000   [15:0] elevation of row 0
+0x03     ``BIN_SHIFT``        rw      0x0000   [3:0] az_shift, [7:4] el_shift
+0x08     ``STATUS``           ro      0x0000   [0] ingress parity, [1] image parity, [2] init
+                                               done, [3] readout active, [4] deferred request
+                                               full, [5] request outstanding
+0x09     ``DROPPED_POINTS``   ro      0x0000   points dropped by the cell map
+0x0A     ``DISCARDED_BEATS``  ro      0x0000   beats discarded by the ingress
+0x0B     ``STALL_CYCLES``     ro      0x0000   cycles with the image-update stall asserted
+0x0C     ``FRAMES``           ro      0x0000   frames read out, wraps
+=======  ===================  ======  =======  ================================================
+
+``STATUS`` shows the state at its read. Its bit 2 is 0 during the
+initialization pass and 1 after it.
+
+10.2  Top registers
+~~~~~~~~~~~~~~~~~~~
+
+Node 2 holds the top registers listed below. ``DISCARDED_KNOTS`` saturates at
+0xFFFF.
+
+================  ===================  ======  ========  ============================================
+Addr              Name                 Access  Reset     Fields
+================  ===================  ======  ========  ============================================
+0x00              ``CTRL``             rw      0x0014    [4:0] knot_shift K, 1 to 31
+0x01              ``KNOT_BASE_LO``     rw      0x0000    first knot's segment number, [15:0]
+0x02              ``KNOT_BASE_HI``     rw      0x0000    first knot's segment number, [31:16], a
+                                                         write sets COUNT to 0
+0x03              ``FLAGS``            rw1c    0x0000    [0] ``CLAMP_OLD``, [1] ``KNOT_GAP``,
+                                                         [2] ``KNOT_DISCARDED``, [3] ``KNOT_WAIT``
+0x04              ``KNOT_COUNT``       ro      0x0000    COUNT, 0 to 256
+0x05              ``NEWEST_LO``        ro      0x0000    NEWEST [15:0]
+0x06              ``NEWEST_HI``        ro      0x0000    NEWEST [31:16]
+0x07              ``DISCARDED_KNOTS``  ro      0x0000    knots discarded
+0x08              ``SENSOR_STATUS``    ro      0x0000    [3:0] last ``preq_frame`` of sensor s at
+                                                         bit s, [11:4] in use, sensor s and parity
+                                                         p at bit 4 + 2 s + p
+0x10 to 0x1B      ``REF_STAGE0..11``   rw      identity  staging set, value i at 0x10 + i
+0x1C              ``REF_COMMIT``       wo      none      [1:0] sensor s, [2] parity p
+0x80 to 0xEB      ``REF_POSE``         ro      identity  committed pose, value i of sensor s and
+                                                         parity p at 0x80 + 32 s + 16 p + i,
+                                                         i = 0 to 11
+================  ===================  ======  ========  ============================================
+
+A reference pose has twelve values. Values 0 to 8 are A[r][c] at i = 3 r + c in
+Q1.14 and values 9 to 11 are b_x, b_y and b_z in 4 mm. The identity has 0x4000
+at i = 0, 4 and 8 and 0 elsewhere. Sensor s is the lidar of ``u_partS``.
+
+``FLAGS`` bits are sticky and are cleared by writing 1. A flag that is set by
+the hardware in the cycle of a clearing write stays set. ``KNOT_WAIT`` is used
+only by ECO b and reads 0 in the base revision.
+
+A write to ``REF_COMMIT`` copies the staging set into REF(s, p). The pose (s, p)
+is in use while sensor s has a request with parity p pending in the arbiter or
+issued and not yet delivered. A commit to a pose in use is held, and the bridge
+stays busy. Further frames to node 2 get retry until the commit is done.
+
+------------------------------
+11  Contention and order
+------------------------------
+
+The outcome wherever two requests can meet on one address or resource is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two points of one partition to one image word, in any cycles
+     - Sequential. The image equals applying the points in acceptance order,
+       whether the second point finds the word in the merge stage, in a write
+       buffer or in the SRAM.
+   * - A point to a word that is being read out
+     - Cannot occur. FIFO reads stop after the end-of-frame marker until the
+       readout has finished.
+   * - Knot write against a spline read
+     - The order is free. Knot fields are written only in cycles without a read
+       burst and outside the cycle of issue, and the usable span of 255 knots
+       never contains the slot being written. A request uses the span held in
+       the registered state at its issue.
+   * - Ring write against core use of a configuration register
+     - The write takes effect between two points. Each point uses either the
+       old or the new value of a register. Which point sees the new value first
+       is not specified.
+   * - Ring write to ``REF_COMMIT`` while the pose is in use
+     - Held until the pose is no longer in use. Further frames to node 2 get
+       retry meanwhile, and the staging set cannot change under a held commit.
+   * - Four pose requests in one cycle
+     - Round-robin from the partition after the one served last. The last
+       waits 3 I cycles.
+   * - Header while a request is outstanding or no slot is free
+     - Kept in the deferred-request register. A further header is refused
+       while that register is full.
+   * - Fetch while a read is in progress
+     - Retry. The host repeats the fetch.
+   * - Any frame to a node that is busy or whose core is in reset
+     - Retry, with no effect. The host repeats the frame.
+   * - Hardware sets a ``FLAGS`` bit in the cycle of a clearing write
+     - The bit stays set.
+   * - Ring read of a counter or ``STATUS`` while it changes
+     - The order is free. The read returns the value before or after the
+       change.
+   * - Ring write cut by a core reset
+     - Takes effect before the reset or not at all.
