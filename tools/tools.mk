@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------------------
+# tools.mk   Commands of the team's synthesis, layout and checking tools
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------ synthesis
+# SYNTHESIZE TOP OUT_DIR SDC THREADS SOURCE...
+SYNTHESIZE = gatesyn tools/synth.tcl
+# LINT TOP SOURCE...
+LINT       = gatesyn lint --rules chip --top
+
+# ------------------------------------------------------------------ place and route
+# ROUTER runs an OpenROAD Tcl script; the flow's steps run on it too.
+ROUTER_EXE := $(shell command -v laypnr)
+ROUTER     = $(ROUTER_EXE) -exit
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE)
+
+# ------------------------------------------------------------------ simulation
+# SIMULATE TOP FILE... +PLUSARG...
+SIMULATE = poppy sim --top
+
+# ------------------------------------------------------------------ equivalence
+# PROVE JOB_FILE, run in the job's own folder
+PROVE = eqcheck --config
