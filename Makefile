@@ -1,0 +1,150 @@
+# ------------------------------------------------------------------------------
+# Makefile   Narew-RIP synthesis, layout and sign-off targets
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth-part floorplan-part place-part image-part synth-top bench lint signoff-ci clean FORCE
+all: place-part synth-top
+
+# ------------------------------------------------------------------ design files
+# Source lists come from the sign-off design files, so that synthesis, the
+# simulator and sign-off read the same files in the same order.
+json_value = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)) if isinstance($(2), list) else $(2))')
+
+PART_RTL    := $(call json_value,designs/rip_part.json,d["files"])
+TOP_RTL     := $(call json_value,designs/rip_top.json,d["files"])
+BENCH_TOP   := $(call json_value,designs/rip_top.json,d["bench"]["top"])
+BENCH_FILES := $(call json_value,designs/rip_top.json,d["bench"]["files"])
+MODELS      = $(sort $(wildcard rtl/models/*.v))
+
+# ------------------------------------------------------------------ content stamps
+# A stage reruns when the content of its inputs changes, not their time: each
+# stamp is rewritten only when the hash of its inputs differs from the last.
+STAMPS = build/stamps
+
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ------------------------------------------------------------------ partition synthesis
+PART_BUILD   = $(CURDIR)/build/rip_part
+PART_NETLIST = $(PART_BUILD)/synth/rip_part.v
+
+synth-part: $(PART_NETLIST)
+
+$(PART_NETLIST): $(STAMPS)/part-synth.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) rip_part $(@D) constraints/rip_part.sdc $(THREADS) $(PART_RTL) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+$(eval $(call stamp,part-synth,$(PART_RTL) constraints/rip_part.sdc tools/synth.tcl))
+
+# ------------------------------------------------------------------ partition layout
+PART_RESULTS = $(PART_BUILD)/results/asap7/rip_part/base
+PART_DEF     = $(PART_BUILD)/rip_part_placed.def
+PART_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/rip_part.mk WORK_HOME=$(PART_BUILD) \
+               PART_BUILD=$(PART_BUILD) NUM_CORES=$(THREADS) \
+               SYNTH_NETLIST_FILES=$(PART_NETLIST) $(FLOW_TOOLS)
+PART_SETTINGS = flow/rip_part.mk constraints/rip_part.sdc
+
+floorplan-part: $(PART_RESULTS)/2_floorplan.odb
+place-part: $(PART_DEF)
+
+$(PART_BUILD)/floorplan.mk: $(STAMPS)/part-size.sha
+	NETLIST=$(PART_NETLIST) FLOORPLAN_MK=$@ $(ROUTER) flow/part_floorplan.tcl 2>&1 | tee $(PART_BUILD)/floorplan.log
+	@test -s $@
+$(eval $(call stamp,part-size,$(PART_NETLIST) flow/part_floorplan.tcl))
+
+# The flow settings include the die size, so it must exist before any step.
+$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-netlist.sha | $(PART_BUILD)/floorplan.mk
+	$(PART_FLOW) do-yosys do-1_synth
+$(eval $(call stamp,part-netlist,$(PART_NETLIST) $(PART_SETTINGS)))
+
+$(PART_RESULTS)/2_1_floorplan.odb: $(STAMPS)/part-floorplan.sha
+	$(PART_FLOW) do-2_1_floorplan
+$(eval $(call stamp,part-floorplan,$(PART_RESULTS)/1_synth.odb $(PART_BUILD)/floorplan.mk flow/part_pins.tcl flow/scan_swap.tcl $(PART_SETTINGS)))
+
+$(PART_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/part-macros.sha
+	$(PART_FLOW) do-2_2_floorplan_macro
+$(eval $(call stamp,part-macros,$(PART_RESULTS)/2_1_floorplan.odb flow/part_macros.tcl $(PART_SETTINGS)))
+
+$(PART_RESULTS)/2_floorplan.odb: $(STAMPS)/part-grid.sha
+	$(PART_FLOW) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+$(eval $(call stamp,part-grid,$(PART_RESULTS)/2_2_floorplan_macro.odb flow/part_pdn.tcl $(PART_SETTINGS)))
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(STAMPS)/part-global.sha
+	$(PART_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(eval $(call stamp,part-global,$(PART_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $(PART_SETTINGS)))
+
+$(PART_RESULTS)/3_place.odb: $(STAMPS)/part-detail.sha
+	$(PART_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(eval $(call stamp,part-detail,$(PART_RESULTS)/3_3_place_gp.odb $(PART_SETTINGS)))
+
+$(PART_DEF): $(STAMPS)/part-report.sha
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/part_place_report.tcl PLACED_DEF=$@
+	@test -s $@
+$(eval $(call stamp,part-report,$(PART_RESULTS)/3_place.odb flow/part_place_report.tcl $(PART_SETTINGS)))
+
+image-part: $(PART_BUILD)/rip_part_placed.png
+
+$(PART_BUILD)/rip_part_placed.png: $(PART_DEF) flow/save_image.tcl
+	DEF=$(PART_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/save_image.tcl
+
+# ------------------------------------------------------------------ top synthesis
+TOP_BUILD   = $(CURDIR)/build/rip_top
+TOP_NETLIST = $(TOP_BUILD)/synth/rip_top.v
+
+synth-top: $(TOP_NETLIST)
+
+# The partitions are hardened apart, so the top's synthesis keeps them as boxes.
+$(TOP_NETLIST): $(STAMPS)/top-synth.sha
+	@mkdir -p $(@D)
+	SYNTH_BLACKBOXES=rip_part $(SYNTHESIZE) rip_top $(@D) constraints/rip_top.sdc $(THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+$(eval $(call stamp,top-synth,$(TOP_RTL) constraints/rip_top.sdc tools/synth.tcl))
+
+# ------------------------------------------------------------------ simulation and lint
+# One simulator run for each entry of the bench's run list, at the first
+# clock's period, as sign-off runs it; a run passes only on a last line of
+# BENCH PASS.
+BENCH_PERIOD := $(call json_value,designs/rip_top.json,d["clocks"][0]["period_ns"])
+
+bench:
+	@mkdir -p build/rip_top/bench
+	python3 -c 'import json; print("\n".join(json.load(open("designs/rip_top.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	    log=build/rip_top/bench/$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_').log; \
+	    $(SIMULATE) $(BENCH_TOP) $(TOP_RTL) $(MODELS) $(BENCH_FILES) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    result=$$(tail -n 1 $$log); \
+	    echo "$$plusargs: $$result"; \
+	    test "$$result" = "BENCH PASS" || exit 1; \
+	done
+
+lint:
+	$(LINT) rip_top $(addprefix --ours ,$(MODELS)) $(TOP_RTL)
+
+# ------------------------------------------------------------------ continuous integration
+signoff-ci:
+	signoff run signoff/rip_part.toml --only lock,design,bench
+	signoff run signoff/rip_top.toml --only lock,design,bench
+	$(MAKE) place-part synth-top
+	python3 scripts/check_floorplan.py $(PART_DEF) flow/rip_part.mk $(PART_BUILD)/floorplan.mk
+	signoff run signoff/rip_part.toml --early $(PART_DEF)
+	signoff run signoff/rip_top.toml --early $(TOP_NETLIST)
+
+clean:
+	rm -rf build/rip_part build/rip_top $(STAMPS)
