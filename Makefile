@@ -12,7 +12,7 @@ THREADS ?= 8
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-part floorplan-part place-part image-part synth-top bench lint signoff-ci clean FORCE
+.PHONY: all synth-part floorplan-part place-part cts-part grt-part route-part views-part signoff-part report-part image-part synth-top bench lint signoff-ci clean FORCE
 all: place-part synth-top
 
 # ------------------------------------------------------------------ design files
@@ -69,8 +69,19 @@ $(PART_BUILD)/floorplan.mk: $(STAMPS)/part-size.sha
 	@test -s $@
 $(eval $(call stamp,part-size,$(PART_NETLIST) flow/part_floorplan.tcl))
 
+# The register file's abstract leaves its M4 supply rails bare between the pin
+# column and its obstruction, and no wire can reach a pin in line with a rail
+# without breaking the end-of-line rules. The run-time copy covers the whole
+# macro with its M4 obstruction, as the SRAM's abstract does.
+PART_FIFO_LEF = $(PART_BUILD)/fakeregfile_128x64.lef
+
+$(PART_FIFO_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed 's/RECT 0.1 0 8.260 33.600/RECT 0 0 8.360 33.600/' $< > $@
+	@test $$(grep -c 'RECT 0 0 8.360 33.600' $@) -eq 4 || { echo "$@: M4 obstruction not widened"; rm $@; exit 1; }
+
 # The flow settings include the die size, so it must exist before any step.
-$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-netlist.sha | $(PART_BUILD)/floorplan.mk
+$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-netlist.sha | $(PART_BUILD)/floorplan.mk $(PART_FIFO_LEF)
 	$(PART_FLOW) do-yosys do-1_synth
 $(eval $(call stamp,part-netlist,$(PART_NETLIST) $(PART_SETTINGS)))
 
@@ -99,10 +110,84 @@ $(PART_DEF): $(STAMPS)/part-report.sha
 	@test -s $@
 $(eval $(call stamp,part-report,$(PART_RESULTS)/3_place.odb flow/part_place_report.tcl $(PART_SETTINGS)))
 
-image-part: $(PART_BUILD)/rip_part_placed.png
+# ------------------------------------------------------------------ partition clock tree and routing
+PART_FINAL_DEF = $(PART_BUILD)/rip_part_final.def
+PART_GDS       = $(PART_BUILD)/rip_part.gds
+
+cts-part: $(PART_RESULTS)/4_cts.odb
+grt-part: $(PART_RESULTS)/5_1_grt.odb
+route-part: $(PART_FINAL_DEF) $(PART_GDS)
+
+$(PART_RESULTS)/4_cts.odb: $(STAMPS)/part-cts.sha
+	$(PART_FLOW) do-4_1_cts do-4_cts
+$(eval $(call stamp,part-cts,$(PART_RESULTS)/3_place.odb flow/part_pre_cts.tcl flow/part_post_cts.tcl $(PART_SETTINGS)))
+
+$(PART_RESULTS)/5_1_grt.odb: $(STAMPS)/part-grt.sha
+	$(PART_FLOW) do-5_1_grt
+$(eval $(call stamp,part-grt,$(PART_RESULTS)/4_cts.odb $(PART_SETTINGS)))
+
+$(PART_RESULTS)/5_route.odb: $(STAMPS)/part-droute.sha
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(eval $(call stamp,part-droute,$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS)))
+
+# The final report extracts the routed layout and writes the DEF before the
+# extraction; the stream follows the DEF.
+$(PART_RESULTS)/6_final.gds: $(STAMPS)/part-final.sha
+	$(PART_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(eval $(call stamp,part-final,$(PART_RESULTS)/5_route.odb flow/part_final_timing.tcl $(PART_SETTINGS)))
+
+$(PART_FINAL_DEF): $(PART_RESULTS)/6_final.gds
+	cp $(PART_RESULTS)/6_final.def $@
+
+$(PART_GDS): $(PART_RESULTS)/6_final.gds flow/gds_pins.py
+	python3 flow/gds_pins.py $< $@
+
+# ------------------------------------------------------------------ partition views
+# The top reads the abstract and one timing view for each corner. Each view is
+# written in a session of its own, because with several corners loaded every
+# view gets the slow corner's clock-to-output.
+PART_CORNERS = slow fast typical
+PART_VIEWS   = $(PART_BUILD)/rip_part.lef $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/rip_part_$(corner).lib)
+
+views-part: $(PART_VIEWS)
+
+$(PART_BUILD)/rip_part_%.lib: $(PART_RESULTS)/6_final.gds flow/part_views.tcl constraints/rip_part.sdc
+	VIEW_CORNER=$* VIEW_DIR=$(PART_BUILD) PART_DB=$(PART_RESULTS)/6_final.odb \
+	    PART_SPEF=$(PART_RESULTS)/6_final.spef PART_SDC=constraints/rip_part.sdc \
+	    $(ROUTER) flow/part_views.tcl 2>&1 | tee $(PART_BUILD)/views_$*.log
+	@test -s $@
+
+$(PART_BUILD)/rip_part.lef: $(PART_BUILD)/rip_part_slow.lib
+	@test -s $@
+
+# ------------------------------------------------------------------ partition sign-off
+signoff-part: route-part
+	signoff run signoff/rip_part.toml
+
+# ------------------------------------------------------------------ partition stage reports
+# Area, cell mix and timing after the tree, the global route and the final
+# extraction, with each stage's layout as DEF for the pictures.
+PART_STAGES = 4_cts 5_1_grt 6_final
+
+report-part: $(foreach stage,$(PART_STAGES),$(PART_BUILD)/$(stage)_report.log)
+
+$(PART_BUILD)/%_report.log: $(PART_RESULTS)/%.odb flow/part_stage_report.tcl
+	STAGE=$* STAGE_SDC=$*.sdc STAGE_DEF=$(PART_BUILD)/rip_part_$*.def \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/part_stage_report.tcl > $@
+
+# ------------------------------------------------------------------ partition pictures
+image-part: $(PART_BUILD)/rip_part_placed.png $(PART_BUILD)/rip_part_routed.png $(PART_BUILD)/rip_part_congestion.png
+
+$(PART_BUILD)/rip_part_congestion.png: $(PART_BUILD)/5_1_grt_report.log flow/save_congestion.tcl flow/congestion_image.py
+	DEF=$(PART_BUILD)/rip_part_5_1_grt.def FIFO_LEF=$(PART_FIFO_LEF) CONGESTION_CSV=$(@:.png=.csv) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/save_congestion.tcl
+	python3 flow/congestion_image.py $(@:.png=.csv) $@
 
 $(PART_BUILD)/rip_part_placed.png: $(PART_DEF) flow/save_image.tcl
 	DEF=$(PART_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/save_image.tcl
+
+$(PART_BUILD)/rip_part_routed.png: $(PART_FINAL_DEF) flow/save_image.tcl
+	DEF=$(PART_FINAL_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/save_image.tcl
 
 # ------------------------------------------------------------------ top synthesis
 TOP_BUILD   = $(CURDIR)/build/rip_top

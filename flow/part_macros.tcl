@@ -78,6 +78,13 @@ place_fixed $fifo $fifo_x $fifo_y R0
 # since they would get no well tap; this empties the channels of the bank row.
 # Blockages then keep cells out of the bank row with a halo above it, and out of
 # the FIFO's halo up to the core's top edge.
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
+#
+# The FIFO's 210 pins stand 0.144 um apart on its west edge, so every third M4
+# track there ends at a pin. With the plain halo, the gcells along that edge
+# were the fullest of the global route (93%), so its halo across the rows is
+# three halos wide. Only the FIFO has rows beside it, so the wider cut changes
+# nothing at the bank row.
+set fifo_room [expr {3 * $halo}]
+cut_rows -halo_width_x $fifo_room -halo_width_y $halo -row_min_width 14.0
 keep_out $core_left $core_bottom $core_right [expr {$core_bottom + $bank_height + $halo}]
-keep_out [expr {$fifo_x - $halo}] [expr {$fifo_y - $halo}] [expr {$fifo_x + $fifo_width + $halo}] $core_top
+keep_out [expr {$fifo_x - $fifo_room}] [expr {$fifo_y - $halo}] [expr {$fifo_x + $fifo_width + $fifo_room}] $core_top

@@ -27,8 +27,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # ------------------------------------------------------------------ macros
+# The register file's abstract is a run-time copy with a wider M4
+# obstruction, which the Makefile writes.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(PART_BUILD)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
@@ -61,6 +63,15 @@ export POST_GLOBAL_PLACE_TCL      = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # ------------------------------------------------------------------ clock tree and repair
 # Port budgets follow the tree, so timing repair waits for the constraints to
 # be read again after it.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/part_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/part_post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+
+# Flat timing of the top reads hold inside the partition 4 to 6 ps worse than
+# the partition alone, so repair keeps 5 ps in hand. A 10 ps margin would put
+# buffers on about 2,100 scan inputs instead of 750.
+export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------ final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/part_final_timing.tcl

@@ -127,6 +127,7 @@ proc connect_scan_input {inst net} {
 }
 
 set ::latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set ::port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set ::latch_count 0
 
 # A latch on the launching flop's clock, open while it is low, holds the shifted
@@ -202,7 +203,17 @@ proc stitch {chain segments} {
     if {$old ne "NULL"} {
         remove_dead_driver $old
     }
-    $scan_out connect $net
+
+    # The last flop's output also drives its own logic, so the port gets a
+    # buffer of its own, placed at the pin.
+    set buffer [odb::dbInst_create $block $::port_buffer_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin [$scan_out getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {

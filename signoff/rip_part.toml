@@ -25,9 +25,12 @@ sdc  = ["constraints/rip_part.sdc"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The flow places the register file with a run-time copy of its abstract whose
+# M4 obstruction covers the rail ends at the pin edge, as the SRAM's does.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+lef   = "build/rip_part/fakeregfile_128x64.lef"
 
 # ---------------------------------------------------------------- port budgets
 # The top's channel adds 40 ps to the neighbours' 375 ps on the streams, and
@@ -105,6 +108,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pt_tdata[62]"]
+reason = "bit 62 carries nothing in a header or a point beat; the FIFO keeps bits 61 to 0 with the header flag from bit 63"
 
 [[allow]]
 what   = "latch"

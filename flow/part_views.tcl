@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# part_views.tcl   Partition abstract and timing view of one corner
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(VIEW_CORNER)
+set out_dir  $::env(VIEW_DIR)
+
+# ------------------------------------------------------------------ libraries
+# One corner a session, because with several corners loaded every view gets
+# the slow corner's clock-to-output.
+set tag [dict get {slow SS fast FF typical TT} $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+    foreach group {INVBUF AO OA SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_db $::env(PART_DB)
+
+# ------------------------------------------------------------------ constraints
+# The partition constraints without their driving cells, because the model
+# would otherwise count that cell into every arc from an input. The register
+# clock arrivals then come from the built tree.
+set view_sdc $out_dir/rip_part_$corner.sdc
+set source_file [open $::env(PART_SDC)]
+set target_file [open $view_sdc w]
+foreach line [split [read $source_file] \n] {
+    if {![string match "*set_driving_cell*" $line]} {
+        puts $target_file $line
+    }
+}
+close $source_file
+close $target_file
+
+set ::clock_tree_built 1
+source $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(PART_SPEF)
+
+# The model counts the latency from its clock pin, so no source latency is
+# added on top.
+set_clock_latency -source 0 [all_clocks]
+
+# ------------------------------------------------------------------ views
+write_timing_model -library_name rip_part_$corner -cell_name rip_part $out_dir/rip_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/rip_part.lef
+}
