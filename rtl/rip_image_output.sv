@@ -65,14 +65,23 @@ module rip_image_output (
 
   rip_clock_gate u_stream_gate (
     .clk     (clk),
-    .enable  (from_queue || bypass),
+    .enable  (from_queue || bypass || !rst_n),
     .scan_en (scan_en),
     .gclk    (stream_clk)
   );
 
+  // The gate opens in reset so that the stream flags leave it known.
   always_ff @(posedge stream_clk) begin
-    im_tuser <= stream_next[65];
-    im_tlast <= stream_next[64];
+    if (!rst_n) begin
+      im_tuser <= 1'b0;
+      im_tlast <= 1'b0;
+    end else begin
+      im_tuser <= stream_next[65];
+      im_tlast <= stream_next[64];
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
     im_tdata <= stream_next[63:0];
   end
 
