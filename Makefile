@@ -223,13 +223,51 @@ lint:
 	$(LINT) rip_top $(addprefix --ours ,$(MODELS)) $(TOP_RTL)
 
 # ------------------------------------------------------------------ continuous integration
-signoff-ci:
+# make ci runs every target below in turn, goes on after a failure, and ends
+# with a count of passed and failed targets.
+CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
+             check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x
+
+.PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
+
+ci:
+	scripts/run_checks.sh $(CI_TARGETS)
+
+signoff-ci: ci
+
+ci-function-part:
 	signoff run signoff/rip_part.toml --only lock,design,bench
+
+ci-function-top:
 	signoff run signoff/rip_top.toml --only lock,design,bench
-	$(MAKE) place-part synth-top
+
+ci-model:
+	mkdir -p build/ci/model
+	$(SIMULATE) model_selftest -f tests/model_selftest.f > build/ci/model/selftest.log 2>&1; \
+	status=$$?; tail -n 3 build/ci/model/selftest.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 build/ci/model/selftest.log)" = "BENCH PASS"
+
+# The floorplan check is also run on a copy of the placed DEF with one pose pin
+# moved to the north edge, and must fail there.
+ci-floorplan: $(PART_DEF)
 	python3 scripts/check_floorplan.py $(PART_DEF) flow/rip_part.mk $(PART_BUILD)/floorplan.mk
+	python3 scripts/misplace_pin.py $(PART_DEF) pose_valid north > build/ci/misplaced_pin.def
+	! python3 scripts/check_floorplan.py build/ci/misplaced_pin.def flow/rip_part.mk $(PART_BUILD)/floorplan.mk
+
+ci-early-part: $(PART_DEF)
 	signoff run signoff/rip_part.toml --early $(PART_DEF)
+
+ci-early-top: $(TOP_NETLIST)
 	signoff run signoff/rip_top.toml --early $(TOP_NETLIST)
+
+ci-reset-x:
+	status=0; \
+	SIMULATE='$(SIMULATE)' scripts/reset_x.sh rip_part build/ci/reset_part $(PART_RTL) $(MODELS) || status=1; \
+	SIMULATE='$(SIMULATE)' scripts/reset_x.sh rip_top build/ci/reset_top $(TOP_RTL) $(MODELS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rip_part build/rip_top $(STAMPS)
+
+include tools/prove.mk
+include scripts/checks.mk

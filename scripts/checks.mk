@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------------------
+# checks.mk   Scan, reset, threshold-voltage, flat timing and utilization checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-scan-part check-reset-x check-slvt-part check-flat-timing check-util-part
+
+CHECKS = $(CURDIR)/build/checks
+
+# ------------------------------------------------------------------ final netlists
+# Taps, fillers and decaps are left out of the netlist, since they have no logic.
+CHECK_PART_NETLIST = $(CHECKS)/rip_part_final.v
+
+$(CHECK_PART_NETLIST): $(PART_RESULTS)/6_final.gds tools/prove_netlist.tcl
+	@mkdir -p $(@D)
+	PROVE_DB=$(PART_RESULTS)/6_final.odb PROVE_NETLIST=$@ $(ROUTER) tools/prove_netlist.tcl > $(@:.v=.log) 2>&1
+	@test -s $@
+
+CHECK_TOP_RESULTS = $(TOP_BUILD)/results/asap7/rip_top/base
+CHECK_TOP_NETLIST = $(CHECKS)/rip_top_final.v
+
+$(CHECK_TOP_NETLIST): $(CHECK_TOP_RESULTS)/6_final.odb tools/prove_netlist.tcl
+	@mkdir -p $(@D)
+	PROVE_DB=$< PROVE_NETLIST=$@ $(ROUTER) tools/prove_netlist.tcl > $(@:.v=.log) 2>&1
+	@test -s $@
+
+# ------------------------------------------------------------------ cell models
+# The kit's models are RVT only, so each is copied under its LVT and SLVT
+# names as well. Flops and latches get a 10 ps clock-to-output delay, so that
+# data launched through a zero-delay clock tree cannot race a later clock edge.
+CHECK_KIT_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELLS        = $(CHECKS)/asap7_cells.v
+CHECK_MACRO_MODELS = rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v
+
+$(CHECK_CELLS): $(wildcard $(CHECK_KIT_MODELS)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	        -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' $^; \
+	done > $@
+	@grep -q 'module SDFHx1_ASAP7_75t_SL' $@ && grep -q 'buf #0.01 (QN' $@ || { echo "$@: models not renamed or delayed"; rm $@; exit 1; }
+
+# ------------------------------------------------------------------ scan shift
+check-scan-part: $(CHECK_PART_NETLIST) $(CHECK_CELLS)
+	SIMULATE='$(SIMULATE)' scripts/scan_shift.sh $(CHECK_PART_NETLIST) $(CHECK_CELLS) $(CHECKS)/scan_part $(CHECK_MACRO_MODELS)
+
+# ------------------------------------------------------------------ reset
+# Every run goes ahead after a failure, so that one call reports all three.
+check-reset-x: $(CHECK_PART_NETLIST) $(CHECK_CELLS)
+	status=0; \
+	SIMULATE='$(SIMULATE)' scripts/reset_x.sh rip_part $(CHECKS)/reset_part $(PART_RTL) $(MODELS) || status=1; \
+	SIMULATE='$(SIMULATE)' scripts/reset_x.sh rip_part $(CHECKS)/reset_part_netlist \
+	    $(CHECK_PART_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) || status=1; \
+	SIMULATE='$(SIMULATE)' scripts/reset_x.sh rip_top $(CHECKS)/reset_top $(TOP_RTL) $(MODELS) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------ threshold voltage
+check-slvt-part: $(PART_FINAL_DEF)
+	python3 scripts/slvt_share.py $(PART_FINAL_DEF)
+
+# ------------------------------------------------------------------ flat timing
+# The top is timed flat once its final database exists, and the partition
+# alone until then. Each partition copy reads the partition's own SPEF.
+CHECK_PART_SPEF = $(PART_RESULTS)/6_final.spef
+CHECK_TOP_SPEF  = $(CHECK_TOP_RESULTS)/6_final.spef
+FLAT_LEVEL     ?= $(if $(wildcard $(CHECK_TOP_RESULTS)/6_final.odb),rip_top,rip_part)
+FLAT_CORNERS    = SS FF
+FLAT_MODES      = func shift
+
+ifeq ($(FLAT_LEVEL),rip_top)
+FLAT_NETLISTS   = $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+FLAT_PARASITICS = - $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))
+FLAT_SDC        = constraints/rip_top.sdc
+else
+FLAT_NETLISTS   = $(CHECK_PART_NETLIST)
+FLAT_PARASITICS = - $(CHECK_PART_SPEF)
+FLAT_SDC        = constraints/rip_part.sdc
+endif
+
+check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC)
+	@mkdir -p $(CHECKS)/flat
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECKS)/flat/$(FLAT_LEVEL)_$${mode}_$$corner.log; \
+	        FLAT_WORK=$(CHECKS)/flat FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) \
+	            FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_SDC=$(FLAT_SDC) \
+	            $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(FIGURE|flat_timing)' $$log || { tail -n 20 $$log; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------ utilization
+CHECK_PART_FLOORPLAN_DEF = $(CHECKS)/rip_part_floorplan.def
+CHECK_CELL_LEFS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(CHECK_PART_FLOORPLAN_DEF): $(PART_RESULTS)/2_floorplan.odb
+	@mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(@:.def=.log) 2>&1
+	@test -s $@
+
+check-util-part: $(CHECK_PART_FLOORPLAN_DEF) $(PART_FIFO_LEF)
+	python3 scripts/utilization.py $(CHECK_PART_FLOORPLAN_DEF) $(CHECK_CELL_LEFS) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PART_FIFO_LEF)
