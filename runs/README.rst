@@ -1,0 +1,31 @@
+====================
+Narew-RIP Run Record
+====================
+
+1  Runs
+=======
+
+Each row below is one run of the flow or of sign-off that decided something.
+Slack is at SS with extracted or estimated parasitics as the stage allows, hold
+at FF. Overflow is global-route overflow in tracks, DRC the router's violation
+count, area the standard-cell area.
+
+======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
+Run     Level       Stage reached                  WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Commit
+======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
+p1      rip_part    global placement               -0.2       -0.2       -11.8 [1]  n/a       n/a    4,369 [2]    e423884
+p2      rip_part    detailed route, first          n/a        n/a        n/a        1         334    4,830        29b9fc8 [3]
+p3      rip_part    detailed route, GDS, views     +21.6      0          +3.8       1         0      4,830        29b9fc8
+s1      rip_part    whole sign-off                 +18.1      0          +5.8       n/a       0      4,816        29b9fc8
+======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
+
+[1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
+counted as scan flops. [3] The run used the stock register-file abstract; the
+commit holds the fix.
+
+2  Records
+==========
+
+* ``rip_part_p1.rst``: first placement and the die size.
+* ``rip_part_p2.rst``: routing violations at the register file's pin edge.
+* ``rip_part_s1.rst``: first whole sign-off of the partition.
