@@ -14,10 +14,11 @@ read_verilog $::env(NETLIST)
 link_design rip_part
 
 # ------------------------------------------------------------------ targets
-# The slot between the ingest DMA and the NPU buffer leaves the partition 120 um
-# of height. The core keeps 2.16 um from each die edge, which puts its rows and
-# the macros' M4 pins on one grid (8 rows, 45 M4 tracks).
-set die_height  120.0
+# A partition 126 um tall keeps the die at 6:1 (900 x 150 um): four partitions
+# at 47%, the centre at 45% and five 12 um channels fill 6 x (126 + 24) um. The
+# core keeps 2.16 um from each die edge, which puts its rows and the macros' M4
+# pins on one grid (8 rows, 45 M4 tracks).
+set die_height  126.0
 set core_margin 2.16
 set row_height  0.27
 set site_width  0.054

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-DIE_HEIGHT = 120.0
+DIE_HEIGHT = 126.0
 HALO = 2.16
 UTILIZATION = (0.45, 0.55)
 CHAIN_COUNT = 8
@@ -195,7 +195,7 @@ def main():
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area
     report.check(abs(die[3] - die[1] - DIE_HEIGHT) < 1e-3,
-                 "die height %.3f um is the slot's %.1f um" % (die[3] - die[1], DIE_HEIGHT))
+                 "die height %.3f um is the floorplan's %.1f um" % (die[3] - die[1], DIE_HEIGHT))
     report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                  "placed utilization %.1f%% lies in %.0f%% to %.0f%%"
                  % (100 * utilization, 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
