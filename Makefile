@@ -270,4 +270,5 @@ clean:
 	rm -rf build/rip_part build/rip_top $(STAMPS)
 
 include tools/prove.mk
+include flow/top_targets.mk
 include scripts/checks.mk

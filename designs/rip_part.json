@@ -23,17 +23,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rip_tb",
     "files": [
+      "rtl/rip_spline_pkg.sv",
       "rtl/rip_knot_ingress.sv",
       "rtl/rip_knot_store.sv",
       "rtl/rip_arbiter.sv",
+      "rtl/rip_spline_basis.sv",
+      "rtl/rip_spline_mul.sv",
+      "rtl/rip_spline_schedule.sv",
       "rtl/rip_spline.sv",
       "rtl/rip_pose_out.sv",
       "rtl/rip_top_regs.sv",
@@ -58,9 +80,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rip_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rip_part.mk", "sdc": ["constraints/rip_part.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rip_part.mk",
+    "sdc": [
+      "constraints/rip_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,7 @@
 {
   "top": "rip_top",
   "files": [
+    "rtl/rip_spline_pkg.sv",
     "rtl/rip_sync2.sv",
     "rtl/rip_clock_gate.sv",
     "rtl/rip_sram_256x64.sv",
@@ -23,6 +24,9 @@
     "rtl/rip_knot_ingress.sv",
     "rtl/rip_knot_store.sv",
     "rtl/rip_arbiter.sv",
+    "rtl/rip_spline_basis.sv",
+    "rtl/rip_spline_mul.sv",
+    "rtl/rip_spline_schedule.sv",
     "rtl/rip_spline.sv",
     "rtl/rip_pose_out.sv",
     "rtl/rip_top_regs.sv",
@@ -30,11 +34,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rip_tb",
     "files": [
@@ -57,9 +79,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rip_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "rip_part"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "rip_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/rip_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rip_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
