@@ -17,6 +17,8 @@ p1      rip_part    global placement               -0.2       -0.2       -11.8 [
 p2      rip_part    detailed route, first          n/a        n/a        n/a        1         334    4,830        29b9fc8 [3]
 p3      rip_part    detailed route, GDS, views     +21.6      0          +3.8       1         0      4,830        29b9fc8
 s1      rip_part    whole sign-off                 +18.1      0          +5.8       n/a       0      4,816        29b9fc8
+p4      rip_part    GDS at 184.2 x 126 um          +17.7      0          +4.5       1         0      4,878        acb9d43
+s2      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        acb9d43
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -29,3 +31,4 @@ commit holds the fix.
 * ``rip_part_p1.rst``: first placement and the die size.
 * ``rip_part_p2.rst``: routing violations at the register file's pin edge.
 * ``rip_part_s1.rst``: first whole sign-off of the partition.
+* ``rip_part_s2.rst``: whole sign-off of the partition with the testbench, SIGNOFF PASS.
