@@ -236,10 +236,10 @@ ci:
 signoff-ci: ci
 
 ci-function-part:
-	signoff run signoff/rip_part.toml --only lock,design,bench
+	signoff run signoff/rip_part.toml --only lock,design,bench,mutants
 
 ci-function-top:
-	signoff run signoff/rip_top.toml --only lock,design,bench
+	signoff run signoff/rip_top.toml --only lock,design,bench,mutants
 
 ci-model:
 	mkdir -p build/ci/model
