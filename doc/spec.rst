@@ -381,10 +381,10 @@ starts the access and a fetch that returns the data.
 
 The issue interval I and the latency L of the spline unit come from the count of
 multiplies and the written schedule. L is counted from the header's acceptance
-on ``pt_tdata`` to the pose at the partition and contains six fixed register
+on ``pt_tdata`` to the pose at the partition and contains seven fixed register
 stages besides the spline unit (partition ingress, partition request port, top
-request input, arbiter issue, pose output register and partition pose input).
-The requirement bounds I at 32 cycles and L at 64.
+request input, arbiter pending request, arbiter span check, pose output register
+and partition pose input). The requirement bounds I at 32 cycles and L at 64.
 
 When all four partitions request in the same cycle the last one waits 3 I
 before issue, and its pose arrives L + 3 I cycles after its header. The FIFO
@@ -411,15 +411,15 @@ Total                    134          8                   126
 
 With m multipliers a pose needs at least ceil(126 / m) cycles of multiplier
 time, which bounds both I and the latency of the spline unit itself from below.
-Hence L + 3 I >= 4 ceil(126 / m) + 6, as tabulated below.
+Hence L + 3 I >= 4 ceil(126 / m) + 7, as tabulated below.
 
 ===================  ==============  ==============  ====================
 m                    Least I         Least L         Least L + 3 I
 ===================  ==============  ==============  ====================
-4                    32              38              134, fails
-5                    26              32              110
-6                    21              27              90
-7                    18              24              78
+4                    32              39              135, fails
+5                    26              33              111
+6                    21              28              91
+7                    18              25              79
 ===================  ==============  ==============  ====================
 
 Four multipliers cannot meet the bound. The schedule adds multiplier pipeline
@@ -444,12 +444,27 @@ The figures below are filled in from the written schedule and synthesis.
 ================================  =========================  ================
 Figure                            Limit                      Value
 ================================  =========================  ================
-``SPLINE_MULTIPLIERS``            4 to 7                     to be measured
-Issue interval I                  32 cycles or fewer         to be measured
-Latency L                         64 cycles or fewer         to be measured
-L + 3 I                           120 cycles or fewer        to be measured
-Full-rate group size G            128 points or fewer        to be measured
+``SPLINE_MULTIPLIERS``            4 to 7                     6
+Issue interval I                  32 cycles or fewer         22 cycles
+Latency L                         64 cycles or fewer         49 cycles
+L + 3 I                           120 cycles or fewer        115 cycles
+Full-rate group size G            128 points or fewer        114 points
 ================================  =========================  ================
+
+The spline unit raises ``req_ready`` when no request is in flight, and
+otherwise only in the cycles that lie a multiple of I after the last issue, so
+that the requests in flight never meet on a multiplier. The knot burst of a
+request starts 6 cycles after its issue, and the unit's ``pose_valid`` follows
+42 cycles after the issue. The six shared multipliers run 125 products of each
+pose in the 132 slots of an interval, an occupancy of 94.7 %. The product
+10923 U3 of the basis has a constant multiplier of its own. Every product is
+listed with its cycle and multiplier in the Narew-RIP Spline Unit Schedule.
+
+The arbiter checks the span of each pending request one cycle ahead of issue.
+A request can therefore issue from its second cycle in the pending register,
+and no request issues in the cycle after a knot write has moved the span. Such
+a write delays an issue by one cycle, or by I cycles while other requests are
+in flight.
 
 -------------
 6  Memories
@@ -546,9 +561,14 @@ The figures of the first synthesis replace the estimate and are entered below.
 ==============================  ================  ================
 Figure                          Partition         Top
 ==============================  ================  ================
-Standard cells                  to be measured    to be measured
-Utilization at the floorplan    to be measured    to be measured
+Standard cells                  28,305            24,633
+Utilization at the floorplan    47.0 %            46.3 % of centre
 ==============================  ================  ================
+
+The top holds 24,633 standard cells against the planned 17,000, because the
+spline unit alone takes 14,140 of them, and its operand selection and 50 value
+registers with their clock gates make up most of the 5,300 cells beside its six
+multipliers (about 1,270 cells each) and the basis weights.
 
 7.3  Channels
 ~~~~~~~~~~~~~

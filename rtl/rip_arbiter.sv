@@ -103,6 +103,21 @@ module rip_arbiter (
         end
     end
 
+    // The check of every pending request is registered a cycle ahead of
+    // issue, so the issue cycle only selects. A request can therefore issue
+    // from its second cycle in the pending register.
+    logic [3:0] pend_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pend_ready <= 4'd0;
+        end else begin
+            for (int sensor = 0; sensor < 4; sensor++) begin
+                pend_ready[sensor] <= pend_valid[sensor] & !(issue && grant == 2'(sensor));
+            end
+        end
+    end
+
     // Requests held here count as in use for REF_COMMIT
     always_comb begin
         request_in_use = 8'd0;
@@ -125,7 +140,7 @@ module rip_arbiter (
     always_comb begin
         grant = last_served;
         for (int step = 3; step >= 0; step--) begin
-            if (pend_valid[last_served + 2'(step) + 2'd1]) begin
+            if (pend_ready[last_served + 2'(step) + 2'd1]) begin
                 grant = last_served + 2'(step) + 2'd1;
             end
         end
@@ -164,16 +179,33 @@ module rip_arbiter (
         assign last_diff  = pend_seg[sensor] - span_last;
         assign first_diff = pend_seg[sensor] - span_first;
 
-        assign past_newest[sensor]   = ~|(last_diff & seg_sign) & |(last_diff & seg_mask);
-        assign before_oldest[sensor] = |(first_diff & seg_sign);
+        always_ff @(posedge clk) begin
+            past_newest[sensor]   <= ~|(last_diff & seg_sign) & |(last_diff & seg_mask);
+            before_oldest[sensor] <= |(first_diff & seg_sign);
+        end
     end
+
+    // A knot write moves the span. The checks of the cycle after it were
+    // made against the old span, so no request issues in that cycle.
+    logic        seen_ready;
+    logic [31:0] seen_last;
+    logic [31:0] seen_first;
+    logic        span_steady;
+
+    always_ff @(posedge clk) begin
+        seen_ready <= span_ready;
+        seen_last  <= span_last;
+        seen_first <= span_first;
+    end
+
+    assign span_steady = (seen_ready == span_ready) & (seen_last == span_last) & (seen_first == span_first);
 
     // ------------------------------------------------------------------------
     // Issue
     // ------------------------------------------------------------------------
 
     // A request past the newest knot is clamped without a flag in this revision
-    assign req_valid  = |pend_valid & span_ready;
+    assign req_valid  = |pend_ready & span_ready & span_steady;
     assign req_sensor = grant;
     assign req_frame  = pend_frame[grant];
 

@@ -354,6 +354,8 @@ module rip_spline
     // ------------------------------------------------------------------------
 
     step_t              step [MULTIPLIERS];
+    step_t              advance_step [MULTIPLIERS];
+    step_t              issue_step [MULTIPLIERS];
     logic signed [17:0] operand_a [MULTIPLIERS];
     logic signed [17:0] operand_b [MULTIPLIERS];
     logic signed [15:0] offset [MULTIPLIERS];
@@ -361,11 +363,31 @@ module rip_spline
     source_t            result_dest [MULTIPLIERS];
     logic signed [17:0] result [MULTIPLIERS];
 
+    // The operations of the next cycle are decoded from the next state and
+    // registered, so that the operand selects start from a register. An
+    // issue only sets phase 1 and age 0, so its row is decoded apart and
+    // the late issue signal picks between the two.
     rip_spline_schedule u_schedule (
-        .phase  (phase),
-        .active (active),
-        .step   (step)
+        .phase  (advance_phase),
+        .active (advance_active),
+        .step   (advance_step)
     );
+
+    rip_spline_schedule u_issue_schedule (
+        .phase  (5'd1),
+        .active (advance_active | AGES'(1)),
+        .step   (issue_step)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < MULTIPLIERS; lane++) begin
+                step[lane] <= '0;
+            end
+        end else begin
+            step <= issue ? issue_step : advance_step;
+        end
+    end
 
     for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
         // b of the translation row rides with the first product of T_r
@@ -402,7 +424,9 @@ module rip_spline
     // Operand selection
     // ------------------------------------------------------------------------
 
-    // Only the sources that the schedule names for a port are wired to it
+    // Only the sources that the schedule names for a port are wired to it.
+    // These cases are written by scripts/spline/write_rtl.py from the solved
+    // schedule and are regenerated, not edited by hand.
     always_comb begin
         case (step[0].a)
             SRC_H3_X:    operand_a[0] = source[SRC_H3_X];

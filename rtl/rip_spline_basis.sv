@@ -27,29 +27,30 @@ module rip_spline_basis (
     // sums, and not on the shared multipliers.
     logic signed [31:0] scaled_u3;
     logic signed [33:0] sum0;
+    logic signed [19:0] sum1;
+    logic signed [19:0] sum2;
     logic signed [17:0] next_b0;
     logic signed [17:0] next_b1;
     logic signed [17:0] next_b2;
     logic signed [17:0] next_b3;
-    logic signed [17:0] half_b1;
-    logic signed [17:0] half_b2;
     logic signed [17:0] u1;
 
     assign u1        = 18'(u);
     assign scaled_u3 = 32'sd10923 * 32'(u3);
 
+    // Each weight is one sum with its constant folded in, so that no adder
+    // follows the rounding shift.
     // B0 = rnd(10923 * 65536 - 32768 U1 + 32768 U2 - 10923 U3, 16)
-    assign sum0    = ((34'(u2) - 34'(u1)) <<< 15) - 34'(scaled_u3) + 34'sd32768;
-    assign next_b0 = 18'sd10923 + 18'(sum0 >>> 16);
+    assign sum0    = 34'sd715849728 + ((34'(u2) - 34'(u1)) <<< 15) - 34'(scaled_u3) + 34'sd32768;
+    assign next_b0 = 18'(sum0 >>> 16);
 
     // B1 = 43691 - U2 + rnd(32768 U3, 16)
-    assign half_b1 = (u3 + 18'sd1) >>> 1;
-    assign next_b1 = 18'sd43691 - u2 + half_b1;
+    assign sum1    = 20'sd87382 - (20'(u2) <<< 1) + 20'(u3) + 20'sd1;
+    assign next_b1 = 18'(sum1 >>> 1);
 
     // B2 = 10923 + rnd(32768 (U1 + U2 - U3), 16)
-    // U1 + U2 - U3 + 1 stays below 2^17
-    assign half_b2 = (u1 + u2 - u3 + 18'sd1) >>> 1;
-    assign next_b2 = 18'sd10923 + half_b2;
+    assign sum2    = 20'sd21846 + 20'(u1) + 20'(u2) - 20'(u3) + 20'sd1;
+    assign next_b2 = 18'(sum2 >>> 1);
 
     // B3 = rnd(10923 U3, 16)
     assign next_b3 = 18'((scaled_u3 + 32'sd32768) >>> 16);

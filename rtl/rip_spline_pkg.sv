@@ -10,6 +10,8 @@ package rip_spline_pkg;
 
     // Phases count cycles from the issue handshake (phase 0). A request at
     // phase c is decoded at residue c mod INTERVAL and age c / INTERVAL.
+    // These constants, the source codes and the lane tables below are
+    // written by scripts/spline/write_rtl.py from the solved schedule.
     localparam int MULTIPLIERS = 6;
     localparam int INTERVAL    = 22;
     localparam int AGES        = 2;

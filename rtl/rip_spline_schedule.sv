@@ -46,6 +46,9 @@ module rip_spline_schedule
 
     // Each line is one product: phase residue, the age of the request that
     // owns it, operands, sign, place in its sum, rounding and destination.
+    // The table is written by scripts/spline/write_rtl.py from the solved
+    // schedule in scripts/spline/schedule.json and is regenerated, not
+    // edited by hand.
     always_comb begin
         case (phase)
             5'd0:   step[0] = op(active[1], SRC_W3,      SRC_W2,      PLUS,  LAST,   ROUND_Q16,   SRC_G_W);
