@@ -226,7 +226,8 @@ lint:
 # make ci runs every target below in turn, goes on after a failure, and ends
 # with a count of passed and failed targets.
 CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
-             check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x
+             check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x \
+             ci-spline
 
 .PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
 
@@ -259,6 +260,9 @@ ci-early-part: $(PART_DEF)
 
 ci-early-top: $(TOP_NETLIST)
 	signoff run signoff/rip_top.toml --early $(TOP_NETLIST)
+
+ci-spline:
+	scripts/spline/check.sh
 
 ci-reset-x:
 	status=0; \
