@@ -22,6 +22,14 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
+# A level hardened apart is timed by its own slow view, named in
+# SYNTH_MACRO_LIBS, so that paths into and out of its box are real.
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach macro_lib $::env(SYNTH_MACRO_LIBS) {
+        read_liberty $macro_lib
+    }
+}
+
 # DFFHQx4 has no scan twin, scan flops are swapped in after the floorplan, and
 # clock gates are only instantiated.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*}
