@@ -13,7 +13,7 @@ module rip_tb;
   // Constants
   // ----------------------------------------------------------------------------
 
-  localparam int  GROUP_POINTS   = 128;
+  localparam int  GROUP_POINTS   = 114;
   localparam int  IMAGE_WORDS    = 2048;
   localparam int  RETRY_LIMIT    = 400;
   localparam int  RING_TIMEOUT   = 40;
@@ -321,6 +321,9 @@ module rip_tb;
   // next firing-order point, and the words taken in the current bank test frame
   int          firing_index [4];
   bit          word_used [4][64][32];
+
+  // pose of the groups that aimed points are meant for
+  pose_t       aim_pose;
 
   // ----------------------------------------------------------------------------
   // Bench procedures
@@ -1113,15 +1116,28 @@ module rip_tb;
       return real'($signed(units)) * TWO_PI / 65536.0;
     endfunction
 
-    // Point aimed at the centre of a cell of partition s under an identity pose.
+    // Point aimed at the centre of a cell of partition s. The target vector is
+    // taken back through aim_pose with the transpose of its rotation.
     function automatic logic [63:0] aim_point(input int s, input int row, input int col, input real range_m);
       logic [15:0] az = cfg_az_origin[s] + 16'(col << cfg_az_shift[s]) + 16'((1 << cfg_az_shift[s]) >> 1);
       logic [15:0] el = cfg_el_origin[s] + 16'(row << cfg_el_shift[s]) + 16'((1 << cfg_el_shift[s]) >> 1);
-      logic [63:0] beat = make_point(angle_of(az), angle_of(el), range_m);
+      real         r = range_m / 0.004;
+      real         target [3];
+      real         sensor [3];
+      logic [31:0] junk = rand32();
+      logic [63:0] beat;
       logic [5:0]  got_row;
       logic [6:0]  got_col;
       logic [13:0] rc;
-      if (!model_point(identity_pose(), beat, cfg_az_origin[s], cfg_el_origin[s], cfg_az_shift[s], cfg_el_shift[s],
+      target[0] = r * $cos(angle_of(el)) * $cos(angle_of(az)) - real'(model_lane(aim_pose, 9));
+      target[1] = r * $cos(angle_of(el)) * $sin(angle_of(az)) - real'(model_lane(aim_pose, 10));
+      target[2] = r * $sin(angle_of(el)) - real'(model_lane(aim_pose, 11));
+      for (int c = 0; c < 3; c++) begin
+        sensor[c] = 0.0;
+        for (int k = 0; k < 3; k++) sensor[c] += real'(model_lane(aim_pose, 3 * k + c)) * target[k] / 16384.0;
+      end
+      beat = {1'b0, junk[14:0], clamp16(sensor[2]), clamp16(sensor[1]), clamp16(sensor[0])};
+      if (!model_point(aim_pose, beat, cfg_az_origin[s], cfg_el_origin[s], cfg_az_shift[s], cfg_el_shift[s],
                        got_row, got_col, rc) || int'(got_row) != row || int'(got_col) != col)
         fail($sformatf("aimed point missed cell (%0d, %0d)", row, col));
       return beat;
@@ -1700,6 +1716,84 @@ module rip_tb;
       clear_words(s);
     endtask
 
+    // A point to one cell of a word.
+    function automatic logic [63:0] cell_point(input int s, input int row, input int k, input int j);
+      return aim_point(s, row, 4 * k + j, rand_real(1.5, 40.0));
+    endfunction
+
+    // A point to an unused word in one of the banks bank + 3 to bank + 6, taken
+    // in turn, which leaves the bank under test and the next two banks alone.
+    function automatic logic [63:0] spare_point(input int s, input int bank, inout int turn);
+      int row;
+      int col;
+      if (!find_word(s, (bank + 3 + turn % 4) % 8, row, col)) fail("no unused word left for a spare point");
+      turn++;
+      return aim_point(s, row, col, rand_real(1.5, 40.0));
+    endfunction
+
+    // Sequences after which the last point to word W finds the earlier updates
+    // of W only in one write-buffer entry. No earlier point to W is still in
+    // flight, and the entry has not drained, because the bank port was busy
+    // in every cycle after the entry lost its pin. The last point writes a
+    // cell that no other point touches, so a lookup that misses the entry
+    // reads the stale word from the bank and the earlier cells are lost.
+    // W, X, Y and Z are words of the bank under test, o is a spare point, and
+    // point i reaches the image update in cycle i.
+    //
+    // Entry 0: W W X o o o W. X goes straight to the bank in cycle 5, the
+    // cycle in which the second W point unpins W's entry.
+    //
+    // Entry 1: Z Z W W Z W o o W Y o o o W. Z holds entry 0 when W's entry is
+    // allocated and drains in cycle 8 while W is still pinned. Y reads the
+    // bank in cycle 9 and goes straight to it in cycle 12, when the last W
+    // before it unpins the entry. Only W's entry is left in cycle 13, so a
+    // point that missed it would read the bank at once.
+    task automatic buffer_hit_pattern(input int s, input int bank, input bit second_entry, inout int turn);
+      int          rows [3];
+      int          cols [3];
+      int          last_cell = rand_range(0, 3);
+      logic [63:0] word [4];
+      logic [63:0] other;
+      logic [63:0] late;
+      for (int w = 0; w < 3; w++)
+        if (!find_word(s, bank, rows[w], cols[w])) fail("no unused word left for a buffer hit");
+      for (int i = 0; i < 3; i++) word[i] = cell_point(s, rows[0], cols[0] / 4, (last_cell + 1 + i) % 4);
+      word[3] = cell_point(s, rows[0], cols[0] / 4, (last_cell + 1 + rand_range(0, 2)) % 4);
+      other = aim_point(s, rows[1], cols[1], rand_real(1.5, 40.0));
+      late = aim_point(s, rows[2], cols[2], rand_real(1.5, 40.0));
+      if (!second_entry) begin
+        group_points.push_back(word[0]);
+        group_points.push_back(word[1]);
+        group_points.push_back(other);
+        for (int i = 0; i < 3; i++) group_points.push_back(spare_point(s, bank, turn));
+      end else begin
+        group_points.push_back(other);
+        group_points.push_back(other);
+        group_points.push_back(word[0]);
+        group_points.push_back(word[1]);
+        group_points.push_back(other);
+        group_points.push_back(word[2]);
+        for (int i = 0; i < 2; i++) group_points.push_back(spare_point(s, bank, turn));
+        group_points.push_back(word[3]);
+        group_points.push_back(late);
+        for (int i = 0; i < 3; i++) group_points.push_back(spare_point(s, bank, turn));
+      end
+      group_points.push_back(cell_point(s, rows[0], cols[0] / 4, last_cell));
+    endtask
+
+    // Each pattern in every bank, one group per entry and round.
+    task automatic buffer_hits(input int s, input int rounds);
+      int turn = 0;
+      clear_words(s);
+      for (int round = 0; round < rounds; round++)
+        for (int entry = 0; entry < 2; entry++) begin
+          for (int bank = 0; bank < 8; bank++) buffer_hit_pattern(s, bank, entry[0], turn);
+          queue_group(s, stamp(20, rand_real(0.0, 0.99)), round[0]);
+        end
+      queue_eof(s);
+      clear_words(s);
+    endtask
+
     // Three unused words: one bank (rows r, r+8, r+16) or two (rows r, r+8 and r+1).
     function automatic bit find_words(input int s, input bit two_banks, output int rows [3], output int cols [3]);
       for (int k = 0; k < 32; k++)
@@ -1749,8 +1843,12 @@ module rip_tb;
       int   stalls_before;
       int   stalls_after;
       int   random_count = 1200;
+      bit   clamp_old;
       standard_setup(0.0, 0.0, 0.0);
       for (int s = 0; s < 4; s++) configure_partition(s, 16'h0000, 16'hE000, 9, 8);
+
+      // every knot holds the same attitude, so all groups of this test share one pose
+      void'(request_pose(0, stamp(20, 0.5), 1'b0, knot_newest, knot_count, aim_pose, clamp_old));
 
       // every order of six points over three words of one bank, of two banks, and of
       // one bank with points to other banks in between
@@ -1766,6 +1864,10 @@ module rip_tb;
       wait_idle(200000);
 
       for (int s = 0; s < 4; s++) buffer_bursts(s);
+      wait_idle(100000);
+
+      // the last point to a word depends on the write buffer alone
+      for (int s = 0; s < 4; s++) buffer_hits(s, 3);
       wait_idle(100000);
 
       // stride-8 rows in one word column, and the same with idle cycles between points
@@ -2360,8 +2462,103 @@ module rip_tb;
       range_limit_points(5.0, 1.4);
     endtask
 
+    // Four knots from segment first on, found by random search, whose first
+    // quaternion product F = Q_0 (x) E_1 at fraction u has the raw sum of one
+    // component on a given residue modulo 2^16. The two later deltas are zero,
+    // so the rotation quaternion equals F.
+    task automatic queue_tie_knots(input logic [31:0] first, input int component, input longint residue,
+                                   output logic [15:0] u);
+      knot_t  knots [4];
+      longint quat [4];
+      longint map [4];
+      longint sum [4];
+      longint u2;
+      longint u3;
+      longint weight;
+      real    axis [4];
+      real    norm;
+      bit     found = 0;
+      for (int k = 0; k < 4; k++) knots[k] = '{quat: {48'h0, 16'h4000}, delta: '0, pos: '0};
+      for (int tries = 0; tries < 1000000 && !found; tries++) begin
+        norm = 0.0;
+        for (int i = 0; i < 4; i++) begin
+          axis[i] = rand_real(-1.0, 1.0);
+          norm += axis[i] * axis[i];
+        end
+        for (int i = 0; i < 4; i++) knots[0].quat[16*i +: 16] = q14(axis[i] / $sqrt(norm));
+        for (int i = 0; i < 3; i++) knots[1].delta[16*i +: 16] = 16'(rand_range(-6000, 6000));
+        u = 16'(rand32());
+        u2 = model_rnd(longint'(u) * longint'(u), 16);
+        u3 = model_rnd(u2 * longint'(u), 16);
+        weight = model_basis(1, longint'(u), u2, u3) + model_basis(2, longint'(u), u2, u3)
+               + model_basis(3, longint'(u), u2, u3);
+        model_exp_map(weight, knots[1].delta, map);
+        for (int i = 0; i < 4; i++) quat[i] = model_lane(192'(knots[0].quat), i) <<< 2;
+        sum[0] = quat[0] * map[0] - quat[1] * map[1] - quat[2] * map[2] - quat[3] * map[3];
+        sum[1] = quat[0] * map[1] + quat[1] * map[0] + quat[2] * map[3] - quat[3] * map[2];
+        sum[2] = quat[0] * map[2] - quat[1] * map[3] + quat[2] * map[0] + quat[3] * map[1];
+        sum[3] = quat[0] * map[3] + quat[1] * map[2] - quat[2] * map[1] + quat[3] * map[0];
+        found = 16'(sum[component] - residue) == 16'h0;
+      end
+      if (!found) fail($sformatf("no knots found for a rounding step in component %0d", component));
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] segment = first + 32'(k);
+        knots[k].delta[63:48] = segment[15:0];
+        kn_queue.push_back({1'b0, knots[k].quat});
+        kn_queue.push_back({1'b0, knots[k].delta});
+        kn_queue.push_back({1'b1, knots[k].pos});
+      end
+    endtask
+
+    // Four knots from segment first on, all with the identity attitude, and the
+    // fraction u at which B_j lies nearest below a rounding step. The x
+    // positions put the position sum within p_j below its own rounding step,
+    // so that B_j one larger moves the translation by one LSB.
+    task automatic queue_basis_tie_knots(input logic [31:0] first, input int j, input int sign, output logic [15:0] u);
+      knot_t  knots [4];
+      longint basis [4];
+      longint position [4];
+      longint u2;
+      longint u3;
+      longint residue;
+      longint best = -1;
+      longint sum;
+      int     partner = (j == 1) ? 2 : 1;
+      bit     found = 0;
+      for (longint value = 0; value < 65536; value++) begin
+        u2 = model_rnd(value * value, 16);
+        u3 = model_rnd(u2 * value, 16);
+        residue = (MODEL_BASIS[j][0] * 65536 + MODEL_BASIS[j][1] * value + MODEL_BASIS[j][2] * u2
+                   + MODEL_BASIS[j][3] * u3 + 32768) & 65535;
+        if (residue > best) begin
+          best = residue;
+          u = 16'(value);
+        end
+      end
+      u2 = model_rnd(longint'(u) * longint'(u), 16);
+      u3 = model_rnd(u2 * longint'(u), 16);
+      for (int k = 0; k < 4; k++) basis[k] = model_basis(k, longint'(u), u2, u3);
+      for (int tries = 0; tries < 10000 && !found; tries++) begin
+        for (int k = 0; k < 4; k++) position[k] = rand_range(-1500, 1500);
+        position[j] = sign * 16000;
+        position[partner] -= (basis[j] * position[j]) / basis[partner];
+        sum = 32768;
+        for (int k = 0; k < 4; k++) sum += basis[k] * position[k];
+        found = ((sum + position[j]) >>> 16) != (sum >>> 16);
+      end
+      if (!found) fail($sformatf("no knot positions found for a rounding step of B%0d", j));
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] segment = first + 32'(k);
+        knots[k] = '{quat: {48'h0, 16'h4000}, delta: {segment[15:0], 48'h0}, pos: {48'h0, 16'(position[k])}};
+        kn_queue.push_back({1'b0, knots[k].quat});
+        kn_queue.push_back({1'b0, knots[k].delta});
+        kn_queue.push_back({1'b1, knots[k].pos});
+      end
+    endtask
+
     task automatic test_edges();
-      pose_t saturating;
+      pose_t       saturating;
+      logic [15:0] tie_u [32];
       standard_setup(0.0, 0.0, 0.0);
 
       // full sphere under an identity pose
@@ -2415,6 +2612,29 @@ module rip_tb;
         end
         queue_eof(s);
       end
+      wait_idle(60000);
+      check_partition_registers();
+
+      // Each component of F in turn one step below its rounding half (the raw
+      // sums are multiples of 4) and on it, then each basis weight just below
+      // its rounding step. Far points show a change of one LSB in the pose.
+      stage_pose(identity_pose());
+      for (int s = 0; s < 4; s++) begin
+        commit_pose(s, 0);
+        commit_pose(s, 1);
+        configure_partition(s, 16'h0000, 16'h8000, 9, 10);
+      end
+      top_write(T_KNOT_BASE_LO, 16'd1000);
+      top_write(T_KNOT_BASE_HI, 16'd0);
+      for (int i = 0; i < 24; i++)
+        queue_tie_knots(32'(1000 + 4 * i), i % 4, ((i / 4) % 2 == 0) ? 32764 : 32768, tie_u[i]);
+      for (int i = 24; i < 32; i++) queue_basis_tie_knots(32'(1000 + 4 * i), i % 4, (i < 28) ? 1 : -1, tie_u[i]);
+      wait_knots_sent(6000);
+      for (int i = 0; i < 32; i++) begin
+        random_points(24, 50.0, 125.0);
+        queue_group(i % 4, (32'(1001 + 4 * i) << k_shift) | (32'(tie_u[i]) << (k_shift - 16)), i[0]);
+      end
+      for (int s = 0; s < 4; s++) queue_eof(s);
       wait_idle(60000);
       final_checks();
     endtask
@@ -2584,6 +2804,7 @@ module rip_tb;
     for (int i = 0; i < 256; i++) knot_store[i] = '0;
     bench.model_core_reset();
     bench.clear_statistics();
+    aim_pose = bench.identity_pose();
     if (!model_constants_ok()) bench.fail("reference model constants do not match their definition");
 
     fork
