@@ -528,13 +528,19 @@ face the centre.
 7.2  Sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The die width is the sum of the west channel, four partitions, the centre and
-four channels, 12 + 4 x 181 + 80 + 4 x 12 = 864 um. The height is a partition
-with both long channels, 12 + 120 + 12 = 144 um, which gives the 6:1 outline.
-The partition width follows from the 47 % starting utilization. Cell area
-assumes 0.148 um\ :sup:`2` per cell, the mean of a scan-flop-heavy ASAP7
-netlist. Utilization is cell and macro area over core area, measured on the
-synthesized netlist at the floorplan. The first estimate is given below.
+The die height is a partition with both long channels, and the 6:1 outline sets
+the width from it. In the first estimate below the partition was 181 x 120 um,
+which gave a die of 864 x 144 um with an 80 um centre. The partition measured
+193.4 um wide at 120 um and 47 %, which would have made the row 943 x 144 um
+(6.55:1). It is therefore 126 um tall, and the die follows as 12 + 126 + 12 =
+150 um by 6 x 150 = 900 um. The row holds the west channel, four partitions of
+184.248 um, the four channels between blocks and the centre, which takes the
+rest: 900 - 1.08 - 5 x 12 - 4 x 184.248 = 101.9 um, where 1.08 um is the core
+margin at the east end. The partition width follows from the 47 % starting
+utilization. Cell area assumes 0.148 um\ :sup:`2` per cell, the mean of a
+scan-flop-heavy ASAP7 netlist. Utilization is cell and macro area over core area,
+measured on the synthesized netlist at the floorplan. The first estimate is
+given below.
 
 ============  =======  ==========  ===========  ===============  ============
 Region        Cells    Cell area   Macro area   Core area        Utilization
@@ -562,6 +568,7 @@ The figures of the first synthesis replace the estimate and are entered below.
 Figure                          Partition         Top
 ==============================  ================  ================
 Standard cells                  28,305            24,633
+Outline (um)                    184.248 x 126     900 x 150
 Utilization at the floorplan    47.0 %            46.3 % of centre
 ==============================  ================  ================
 
