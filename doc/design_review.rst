@@ -197,7 +197,8 @@ The second review covered the revised plan. Its findings are listed below.
      - The buffered word is captured at lookup and updated by any later merge
        to the same word, or the entry is kept until the dependent point has
        merged.
-     - ``banks``
+     - ``banks``, with directed sequences that leave the earlier updates
+       only in each write-buffer entry
    * - S2
      - One discarded knot leaves the expected segment number behind, and every
        later knot fails the check and is discarded.
