@@ -2,7 +2,7 @@
 # checks.mk   Scan, reset, threshold-voltage, flat timing and utilization checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-scan-part check-reset-x check-slvt-part check-flat-timing check-util-part
+.PHONY: check-scan-part check-scan-top check-reset-x check-slvt-part check-slvt-top check-flat-timing check-util-part
 
 CHECKS = $(CURDIR)/build/checks
 
@@ -43,6 +43,11 @@ $(CHECK_CELLS): $(wildcard $(CHECK_KIT_MODELS)/asap7sc7p5t_*.v)
 check-scan-part: $(CHECK_PART_NETLIST) $(CHECK_CELLS)
 	SIMULATE='$(SIMULATE)' scripts/scan_shift.sh $(CHECK_PART_NETLIST) $(CHECK_CELLS) $(CHECKS)/scan_part $(CHECK_MACRO_MODELS)
 
+# The top's chains pass through the four partitions, so both netlists are read.
+check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_CELLS)
+	SIMULATE='$(SIMULATE)' SCAN_TOP=rip_top scripts/scan_shift.sh $(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST) \
+	    $(CHECK_CELLS) $(CHECKS)/scan_top $(CHECK_MACRO_MODELS)
+
 # ------------------------------------------------------------------ reset
 # Every run goes ahead after a failure, so that one call reports all three.
 check-reset-x: $(CHECK_PART_NETLIST) $(CHECK_CELLS)
@@ -56,6 +61,10 @@ check-reset-x: $(CHECK_PART_NETLIST) $(CHECK_CELLS)
 # ------------------------------------------------------------------ threshold voltage
 check-slvt-part: $(PART_FINAL_DEF)
 	python3 scripts/slvt_share.py $(PART_FINAL_DEF)
+
+# The whole design counts the top's own cells and the partition's four times.
+check-slvt-top: $(PART_FINAL_DEF) $(TOP_WORK)/rip_top_final.def
+	python3 scripts/slvt_share.py $(TOP_WORK)/rip_top_final.def 4*$(PART_FINAL_DEF)
 
 # ------------------------------------------------------------------ flat timing
 # The top is timed flat once its final database exists, and the partition

@@ -9,10 +9,11 @@ set -uo pipefail
 passed=0
 failed=0
 failures=()
-mkdir -p build/ci
+log_dir=${LOG_DIR:-build/ci}
+mkdir -p "$log_dir"
 
 for target in "$@"; do
-    log="build/ci/${target}.log"
+    log="$log_dir/${target}.log"
     start=$(date +%s)
     if make --no-print-directory "$target" >"$log" 2>&1; then
         status=PASS

@@ -2,11 +2,12 @@
 # ------------------------------------------------------------------------------
 # slvt_share.py   Share of SLVT standard cells in a layout
 # ------------------------------------------------------------------------------
-"""Usage: slvt_share.py LAYOUT.def|NETLIST.v [LIMIT_PCT]
+"""Usage: slvt_share.py [--limit PCT] [COUNT*]LAYOUT.def|NETLIST.v ...
 
-Counts the standard cells of a DEF's COMPONENTS or a flat Verilog netlist by
-threshold voltage. Taps, fillers and decaps carry no logic and are left out,
-as are macros, which have no threshold-voltage suffix.
+Counts the standard cells of each DEF's COMPONENTS or flat Verilog netlist by
+threshold voltage, a layout given as COUNT*FILE counting COUNT times (a
+partition placed four times). Taps, fillers and decaps carry no logic and are
+left out, as are macros, which have no threshold-voltage suffix.
 """
 
 import re
@@ -42,31 +43,37 @@ def verilog_masters(path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    arguments = sys.argv[1:]
+    limit = LIMIT_PCT
+    if arguments[:1] == ["--limit"] and len(arguments) >= 2:
+        limit = float(arguments[1])
+        arguments = arguments[2:]
+    if not arguments:
         print(__doc__, file=sys.stderr)
         return 2
-    path = sys.argv[1]
-    limit = float(sys.argv[2]) if len(sys.argv) == 3 else LIMIT_PCT
-    masters = def_masters(path) if path.endswith(".def") else verilog_masters(path)
 
     counts = Counter()
     excluded = Counter()
-    for master in masters:
-        found = VT_SUFFIX.search(master)
-        if not found:
-            excluded["macro"] += 1
-        elif PHYSICAL.match(master):
-            excluded[PHYSICAL.match(master).group(1).lower()] += 1
-        else:
-            counts[found.group(1)] += 1
+    for argument in arguments:
+        found = re.fullmatch(r"(\d+)\*(.+)", argument)
+        copies, path = (int(found.group(1)), found.group(2)) if found else (1, argument)
+        masters = def_masters(path) if path.endswith(".def") else verilog_masters(path)
+        for master in masters:
+            found = VT_SUFFIX.search(master)
+            if not found:
+                excluded["macro"] += copies
+            elif PHYSICAL.match(master):
+                excluded[PHYSICAL.match(master).group(1).lower()] += copies
+            else:
+                counts[found.group(1)] += copies
 
     total = sum(counts.values())
     if total == 0:
-        print(f"slvt_share: no standard cells found in {path}", file=sys.stderr)
+        print(f"slvt_share: no standard cells found in {' '.join(arguments)}", file=sys.stderr)
         return 1
     share = 100.0 * counts["SL"] / total
 
-    print(f"slvt_share: {path}")
+    print(f"slvt_share: {' '.join(arguments)}")
     for vt in ("L", "R", "SL"):
         print(f"  {VT_NAMES[vt]:<5} {counts[vt]:>7}  {100.0 * counts[vt] / total:5.1f}%")
     print(f"  total {total:>7}  standard cells")

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_shift_tb.sv   Shift patterns through the partition's scan chains
+// scan_shift_tb.sv   Shift patterns through every scan chain
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/10ps
@@ -55,43 +55,13 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
-  wire              pt_tready;
-  wire  [63:0]      im_tdata;
-  wire              im_tvalid;
-  wire              im_tlast;
-  wire              im_tuser;
-  wire  [15:0]      ring_out_data;
-  wire              ring_out_sof;
-  wire              preq_valid;
-  wire  [31:0]      preq_time;
-  wire              preq_frame;
-
-  rip_part dut (
-    .clk           (clk),
-    .ring_clk      (ring_clk),
-    .rst_n         (1'b0),
-    .ring_rst_n    (1'b0),
-    .scan_en       (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .pt_tdata      (64'd0),
-    .pt_tvalid     (1'b0),
-    .pt_tlast      (1'b0),
-    .pt_tready     (pt_tready),
-    .im_tdata      (im_tdata),
-    .im_tvalid     (im_tvalid),
-    .im_tlast      (im_tlast),
-    .im_tuser      (im_tuser),
-    .im_tready     (1'b0),
-    .ring_in_data  (16'd0),
-    .ring_in_sof   (1'b0),
-    .ring_out_data (ring_out_data),
-    .ring_out_sof  (ring_out_sof),
-    .preq_valid    (preq_valid),
-    .preq_time     (preq_time),
-    .preq_frame    (preq_frame),
-    .pose_valid    (1'b0),
-    .pose_data     (192'd0)
+  // The level under test comes from a wrapper file, scan_shift_part.sv or
+  // scan_shift_top.sv, that ties every functional input inactive.
+  scan_dut dut (
+    .clk      (clk),
+    .ring_clk (ring_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   // ----------------------------------------------------------------------------
