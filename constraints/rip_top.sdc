@@ -41,6 +41,27 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 if {$mode eq "func"} {
     # Functional mode holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
+
+    # The partitions' timing views keep their scan inputs and outputs without
+    # the scan enable's condition, so the chain links between blocks and the
+    # return from u_part3 to the scan_out pins would be timed as data. The
+    # partition's equivalence proof holds scan_en at 0 and proves each
+    # register of the stitched netlist equal to the RTL's, which reads no
+    # scan input, so no register takes data from scan_in in this mode.
+    set_false_path -to [get_pins {u_part*/scan_in[*]}]
+    # The scan outputs are undefined in functional mode (the RTL ties them
+    # low), and the tester reads them only in shift mode.
+    set_false_path -to [get_ports {scan_out[*]}]
+
+    # lockup latches, once the chains are stitched
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs]} {
+        # A lockup latch opens on the falling edge and reaches the next
+        # segment's first scan input in half a cycle, across a channel. It
+        # lies only on a chain, whose scan inputs are deselected while scan_en
+        # is low.
+        set_false_path -through $lockup_outputs
+    }
 }
 if {$mode eq "shift"} {
     # Shift mode holds the scan enable high.
@@ -133,4 +154,29 @@ if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # hold stays at the launch edge of that ten-cycle window
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+    # scan_en also reaches the ring-domain scan flops, where the clk to
+    # ring_clk crossing bound would outrank the multicycle and hold its tree
+    # to one core cycle. It is bound instead by the same ten core cycles, the
+    # 10 ns shift period, because it is quasi-static and no synchronizer
+    # follows it.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] [expr {10 * $core_period}]
+
+    # The chains' top-level links run from partition to partition and from
+    # u_part3 back to the west pins, and carry data only at the 10 ns shift
+    # rate. The flow gives them ten core cycles, so that repair spends nothing
+    # on them, and keeps their hold check at the launch edge.
+    set scan_links [concat [get_ports {scan_out[*]}] [get_pins {u_part*/scan_in[*]}]]
+    set_multicycle_path -setup 10 -to $scan_links
+    # hold stays at the launch edge
+    set_multicycle_path -hold 9 -to $scan_links
+
+    # lockup latches, once the chains are stitched
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs]} {
+        # the links from the lockup latches get the same ten cycles
+        set_multicycle_path -setup 10 -through $lockup_outputs
+        # hold stays at the launch edge
+        set_multicycle_path -hold 9 -through $lockup_outputs
+    }
 }

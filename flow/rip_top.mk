@@ -16,12 +16,22 @@ TOP_SDC     ?= $(PROJECT_DIR)/constraints/rip_top.sdc
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 
+# The flow unsets SDC_FILE before its hooks run, so the post-tree script reads
+# the constraints under this name.
+export TOP_SDC
+
 # ------------------------------------------------------------------ partition views
 # The partition flow writes these with its abstract. Until then the top
 # targets pass views made from the partition's latest database.
 PART_LEF      ?= $(PROJECT_DIR)/build/rip_part/rip_part.lef
 PART_SLOW_LIB ?= $(PROJECT_DIR)/build/rip_part/rip_part_slow.lib
 PART_FAST_LIB ?= $(PROJECT_DIR)/build/rip_part/rip_part_fast.lib
+PART_GDS      ?= $(PROJECT_DIR)/build/rip_part/rip_part.gds
+
+# Mean clock latency from the partition's clock pin to its port registers,
+# one Tcl file a corner, measured on its routed database.
+PART_LATENCY_DIR ?= $(PROJECT_DIR)/build/rip_top
+export PART_LATENCY_FILES = $(PART_LATENCY_DIR)/rip_part_latency_slow.tcl $(PART_LATENCY_DIR)/rip_part_latency_fast.tcl
 
 # ------------------------------------------------------------------ libraries
 export CORNER       = WC
@@ -62,4 +72,27 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # ------------------------------------------------------------------ placement
-export PLACE_DENSITY = 0.55
+# Scan chains are stitched by placed location once global placement is done.
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/top_scan_stitch.tcl
+
+# ------------------------------------------------------------------ clock tree and repair
+# The trunk, spine and partition taps are placed by script, the tree builder
+# grows the centre tree and the ring tree, and the post-tree script aligns the
+# centre with the partitions before timing repair, because port budgets
+# follow the tree.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/top_clock.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/top_post_cts.tcl
+
+# The SRAM inputs need 50 ps of hold at every corner, and flat timing reads
+# hold inside a partition a few ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 5
+
+# ------------------------------------------------------------------ final report and stream
+# The stream merges the partition's own GDS. The SRAM has no layout of its
+# own and stays an empty cell.
+export ADDITIONAL_GDS        = $(PART_GDS)
+export GDS_ALLOW_EMPTY       = fake.*
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/top_final_timing.tcl

@@ -81,15 +81,17 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------ channels
-# The channels between blocks carry wires only. The west channel stays open
-# for the port buffers and the reset synchronizers.
+# The channels between blocks carry wires and repeaters, so the global placer
+# keeps logic out of them. The keep-outs are soft, because the row-end and tap
+# cells there are fixed. The west channel stays open for the port buffers and
+# the reset synchronizers.
 set channel_edges [list \
     [expr {$x0 + $part_width}] $x1 \
     [expr {$x1 + $part_width}] $centre_left \
     $centre_right $x2 \
     [expr {$x2 + $part_width}] $x3]
 foreach {left right} $channel_edges {
-    create_blockage -region [list $left $part_bottom $right $part_top]
+    create_blockage -soft -region [list $left $part_bottom $right $part_top]
 }
 
 # ------------------------------------------------------------------ report

@@ -4,10 +4,15 @@
 include = "signoff/rip_top.limits.toml"
 design  = "designs/rip_top.json"
 
+# The layout flow builds in top_build; a run from another build folder
+# passes it with -D top_build=FOLDER.
+[vars]
+top_build = "build/rip_top"
+
 [files]
-synth = "build/rip_top/synth/rip_top.v"
-def   = "build/rip_top/rip_top_final.def"
-gds   = "build/rip_top/rip_top.gds"
+synth = "$top_build/synth/rip_top.v"
+def   = "$top_build/rip_top_final.def"
+gds   = "$top_build/rip_top.gds"
 
 # ---------------------------------------------------------------- modes
 # One constraint file serves both modes: it reads SIGNOFF_MODE for the clock
@@ -25,9 +30,12 @@ sdc  = ["constraints/rip_top.sdc"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The partitions' point FIFOs, placed with the partition flow's run-time
+# abstract, whose M4 obstruction covers the rail ends at the pin edge.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+lef   = "build/rip_part/fakeregfile_128x64.lef"
 
 # The hardened partition, placed four times; its views come from its own flow.
 [[macro]]
