@@ -151,16 +151,26 @@ PART_VIEWS   = $(PART_BUILD)/rip_part.lef $(foreach corner,$(PART_CORNERS),$(PAR
 
 views-part: $(PART_VIEWS)
 
-$(PART_BUILD)/rip_part_%.lib: $(PART_RESULTS)/6_final.gds flow/part_views.tcl constraints/rip_part.sdc
-	VIEW_CORNER=$* VIEW_DIR=$(PART_BUILD) PART_DB=$(PART_RESULTS)/6_final.odb \
-	    PART_SPEF=$(PART_RESULTS)/6_final.spef PART_SDC=constraints/rip_part.sdc \
-	    $(ROUTER) flow/part_views.tcl 2>&1 | tee $(PART_BUILD)/views_$*.log
+$(PART_BUILD)/rip_part_%.lib: $(PART_RESULTS)/6_final.gds flow/block_views.tcl constraints/rip_part.sdc
+	VIEW_CORNER=$* VIEW_DIR=$(PART_BUILD) VIEW_DESIGN=rip_part VIEW_DB=$(PART_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(PART_RESULTS)/6_final.spef VIEW_SDC=constraints/rip_part.sdc \
+	    $(ROUTER) flow/block_views.tcl 2>&1 | tee $(PART_BUILD)/views_$*.log
 	@test -s $@
 
 $(PART_BUILD)/rip_part.lef: $(PART_BUILD)/rip_part_slow.lib
 	@test -s $@
 
-# ------------------------------------------------------------------ partition sign-off
+# ------------------------------------------------------------------ sign-off
+# make signoff builds every level to GDS, runs the sign-off command on each,
+# one at a time, and then the project's own checks, and counts the results.
+SIGNOFF_TARGETS = signoff-part signoff-top check-scan-part check-scan-top check-reset-x \
+                  check-slvt-part check-slvt-top check-util-part check-flat-timing
+
+.PHONY: signoff
+
+signoff:
+	LOG_DIR=build/checks/logs scripts/run_checks.sh $(SIGNOFF_TARGETS)
+
 signoff-part: route-part
 	signoff run signoff/rip_part.toml
 
@@ -276,3 +286,4 @@ clean:
 include tools/prove.mk
 include flow/top_targets.mk
 include scripts/checks.mk
+include flow/handoff.mk
