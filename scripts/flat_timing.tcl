@@ -54,6 +54,13 @@ set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# In the flat netlist the partitions' pins are hierarchical, and the top's
+# functional-mode exception to their scan inputs ends on no register. It is
+# given again as a path through them.
+if {$::env(FLAT_TOP) eq "rip_top" && $mode eq "func"} {
+    set_false_path -through [get_pins {u_part*/scan_in[*]}]
+}
+
 # ------------------------------------------------------------------ reports
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -62,12 +69,94 @@ report_checks -path_delay min -format full_clock_expanded
 report_tns -max
 report_tns -min
 
+# ------------------------------------------------------------------ port registers
+# At the top the registers behind the stream and knot ports, in the partitions
+# and the centre, and those on both sides of each pose interface must sit
+# within 30 ps of their group's mean clock arrival.
+set skew_limit 30.0
+set skew_failed 0
+
+proc clock_arrival {register} {
+    set pin [get_pins -quiet $register/CLK]
+    if {$pin eq "" || ![string match {*DF*} [get_property [get_cells $register] ref_name]]} {
+        return ""
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc port_registers {inputs outputs} {
+    set registers {}
+    if {[llength $inputs]} {
+        foreach pin [get_fanout -from $inputs -endpoints_only] {
+            lappend registers [get_full_name [$pin instance]]
+        }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanin -to $outputs -startpoints_only] {
+            if {[$pin instance] ne "NULL" && [get_full_name [$pin instance]] ne ""} {
+                lappend registers [get_full_name [$pin instance]]
+            }
+        }
+    }
+    lsort -unique $registers
+}
+
+proc register_group {name registers} {
+    global skew_limit skew_failed mode corner
+    set arrivals {}
+    foreach register $registers {
+        set arrival [clock_arrival $register]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] < 2} {
+        puts "flat_timing: $name: FAIL, only [llength $arrivals] clocked port registers found"
+        set skew_failed 1
+        return
+    }
+    set mean   [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low    [tcl::mathfunc::min {*}$arrivals]
+    set high   [tcl::mathfunc::max {*}$arrivals]
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    puts [format "flat_timing: %s: %d registers, clock arrival mean %.1f ps, from %.1f to %.1f" \
+        $name [llength $arrivals] $mean $low $high]
+    puts [format "FIGURE port_latency_%s_%s_%s_ps %.1f" $name $mode $corner $mean]
+    puts [format "FIGURE port_skew_%s_%s_%s_ps %.1f" $name $mode $corner $spread]
+    if {$spread > $skew_limit} {
+        puts [format "flat_timing: %s: FAIL, a register lies %.1f ps from the mean" $name $spread]
+        set skew_failed 1
+    }
+}
+
+if {$::env(FLAT_TOP) eq "rip_top" && $mode eq "func"} {
+    # The walk from a top port stops at a partition's pin, so the partitions'
+    # stream registers are found from their own pins.
+    set stream_inputs  [concat [get_ports {kn_tdata[*] kn_tvalid kn_tlast}] \
+                               [get_pins {u_part*/pt_tdata[*] u_part*/pt_tvalid u_part*/pt_tlast u_part*/im_tready}]]
+    set stream_outputs [concat [get_ports kn_tready] \
+                               [get_pins {u_part*/pt_tready u_part*/im_tdata[*] u_part*/im_tvalid u_part*/im_tlast u_part*/im_tuser}]]
+    register_group streams [port_registers $stream_inputs $stream_outputs]
+    foreach part {u_part0 u_part1 u_part2 u_part3} {
+        set inputs  [get_pins "$part/pose_valid $part/pose_data[*]"]
+        set outputs [get_pins "$part/preq_valid $part/preq_time[*] $part/preq_frame"]
+        set registers [concat [port_registers $inputs $outputs] \
+                              [port_registers [get_pins "$part/preq_valid $part/preq_time[*] $part/preq_frame"] \
+                                              [get_pins "$part/pose_valid $part/pose_data[*]"]]]
+        register_group pose_$part [lsort -unique $registers]
+    }
+}
+
 set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
 puts [format "FIGURE flat_setup_%s_%s_ps %.2f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_%s_%s_ps %.2f" $mode $corner $hold]
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $skew_failed} {
     puts "flat_timing: $mode $corner: FAIL"
     exit 1
 }
