@@ -19,11 +19,17 @@ p3      rip_part    detailed route, GDS, views     +21.6      0          +3.8   
 s1      rip_part    whole sign-off                 +18.1      0          +5.8       n/a       0      4,816        29b9fc8
 p4      rip_part    GDS at 184.2 x 126 um          +17.7      0          +4.5       1         0      4,878        acb9d43
 s2      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        acb9d43
+p5      rip_part    rebuilt to GDS and views       +17.7      0          +4.5       1         0      4,878        c788b4e
+s3      rip_part    whole sign-off, record fails   +28.7      0          +4.3       n/a       0      4,826        c788b4e
+s4      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        2696084
+t1      rip_top     detailed placement             -32.0      -32.0      n/a        n/a       n/a    4,515 [4]    8dafbe9
+t2      rip_top     routed, ECO, GDS               +3.3       0          +2.65      2         0      5,978 [4]    8dafbe9
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
 counted as scan flops. [3] The run used the stock register-file abstract; the
-commit holds the fix.
+commit holds the fix. [4] The top's own standard cells: the flow's design
+area less four partitions and three SRAMs.
 
 2  Records
 ==========
@@ -32,3 +38,4 @@ commit holds the fix.
 * ``rip_part_p2.rst``: routing violations at the register file's pin edge.
 * ``rip_part_s1.rst``: first whole sign-off of the partition.
 * ``rip_part_s2.rst``: whole sign-off of the partition with the testbench, SIGNOFF PASS.
+* ``rip_part_s4.rst``: the partition rebuilt from an empty build folder, the record renewed, SIGNOFF PASS.

@@ -1,8 +1,8 @@
 name,figure,value
-rip_part,bench_cycles,8360
+rip_part,bench_cycles,8285
 rip_part,bench_point_rate,1
-rip_part,bench_pose_latency,50
-rip_part,bench_stall_rate,0.052
+rip_part,bench_pose_latency,51
+rip_part,bench_stall_rate,0.054
 rip_part,cell_area_um2,4825.98
 rip_part,core_area_um2,13894
 rip_part,die_area_um2,23215.2
@@ -11,7 +11,7 @@ rip_part,exceptions,6
 rip_part,hold_slack_ns,0.004332
 rip_part,max_delays_ns,10.938
 rip_part,period_ns,0.938
-rip_part,power_mw,50.9339
+rip_part,power_mw,50.8056
 rip_part,setup_slack_ns,0.028663
 rip_part,synth_cells,28305
 rip_part,timed_endpoints,22756
