@@ -141,12 +141,6 @@ modes  = ["func"]
 from   = ["ring_rst_n"]
 reason = "asynchronous ring reset pin into u_ring_rst_sync"
 
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "ring_rst_n"]
-reason = "in shift mode the tester holds both reset pins steady, and the synchronizers' data inputs are deselected by the scan enable"
-
 # ---------------------------------------------------------------- clock crossings
 # The register bridge of the top's ring node is the partitions' four-phase
 # handshake: request and acknowledge pass two-flop synchronizers, and the data
