@@ -21,3 +21,7 @@ SIMULATE = poppy sim --top
 # ------------------------------------------------------------------ equivalence
 # PROVE JOB_FILE, run in the job's own folder
 PROVE = eqcheck --config
+
+# SIMULATE_ACTIVITY FILE SCOPE: SIMULATE that also writes the switching
+# activity of SCOPE to FILE (SAIF)
+SIMULATE_ACTIVITY = poppy sim --activity $(1) --activity-scope $(2) --top
