@@ -6,7 +6,7 @@ Narew-RIP Integration Notes
 1  Block
 --------------
 
-Narew-RIP is a hard block of 864 x 144 um that fills the floorplan slot between
+Narew-RIP is a hard block of 900 x 150 um that fills the floorplan slot between
 the lidar ingest DMA to the north and the NPU feature buffer to the south. It
 takes four point streams on its north edge, returns four range images on its
 south edge and takes the knot stream, the configuration ring, the clocks, the
