@@ -59,8 +59,10 @@ if {$mode eq "func"} {
         # A lockup latch opens on the falling edge and reaches the next
         # segment's first scan input in half a cycle, across a channel. It
         # lies only on a chain, whose scan inputs are deselected while scan_en
-        # is low.
-        set_false_path -through $lockup_outputs
+        # is low. Links that change clock keep the crossing bound below.
+        foreach clock {clk ring_clk} {
+            set_false_path -from [get_clocks $clock] -through $lockup_outputs -to [get_clocks $clock]
+        }
     }
 }
 if {$mode eq "shift"} {

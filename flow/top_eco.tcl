@@ -10,7 +10,11 @@ global block spef
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_4_eco.spef
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
-set setup_margin 2.0
+
+# Flat timing reads the knot inputs up to 8 ps worse than the views do,
+# because the mean clock arrival that their budget follows then counts the
+# partitions' registers too.
+set setup_margin 15.0
 
 # ------------------------------------------------------------------ parasitics
 # Each corner reads its own copy of the extracted SPEF, as in the final report.
@@ -147,9 +151,10 @@ route_again
 report_state "hold padding trimmed and routed"
 
 # ------------------------------------------------------------------ repair rounds
-# What still misses is repaired on the extracted wires and routed again, for
-# at most two rounds. Hold is repaired only where it fails, because the
-# margin of the earlier steps would pad hundreds of paths that meet it.
+# What still misses the setup margin or fails hold is repaired on the
+# extracted wires and routed again, for at most two rounds. Hold is repaired
+# only where it fails, because the margin of the earlier steps would pad
+# hundreds of paths that meet it.
 proc worst {side} {
     with_output_to_variable text [list report_worst_slack $side]
     regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
@@ -159,10 +164,10 @@ proc worst {side} {
 for {set round 1} {$round <= 2} {incr round} {
     set setup [worst -max]
     set hold  [worst -min]
-    if {$setup >= 0 && $hold >= 0} {
+    if {$setup >= $setup_margin && $hold >= 0} {
         break
     }
-    if {$setup < 0} {
+    if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
     if {$hold < 0} {

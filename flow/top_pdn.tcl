@@ -18,12 +18,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------ core grid
 # Rails and M5/M6 straps feed the cells of the channels and the centre. M7
 # straps cross the whole row, partitions included, and M8 straps are the
-# block's supply pins.
+# block's supply pins. The M5 straps keep the partition's 5.4 um pitch,
+# because at 10.8 um the rails under the spline unit's multipliers dropped
+# 3.2 % of the supply.
 define_pdn_grid -name top -voltage_domains CORE -pins M8
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
