@@ -164,7 +164,7 @@ $(PART_BUILD)/rip_part.lef: $(PART_BUILD)/rip_part_slow.lib
 # make signoff builds every level to GDS, runs the sign-off command on each,
 # one at a time, and then the project's own checks, and counts the results.
 SIGNOFF_TARGETS = signoff-part signoff-top check-scan-part check-scan-top check-reset-x \
-                  check-slvt-part check-slvt-top check-util-part check-flat-timing
+                  check-slvt-part check-slvt-top check-util-part check-flat-timing check-ir-top
 
 .PHONY: signoff
 

@@ -2,7 +2,7 @@
 # checks.mk   Scan, reset, threshold-voltage, flat timing and utilization checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-scan-part check-scan-top check-reset-x check-slvt-part check-slvt-top check-flat-timing check-util-part
+.PHONY: check-scan-part check-scan-top check-reset-x check-slvt-part check-slvt-top check-flat-timing check-util-part check-ir-top
 
 CHECKS = $(CURDIR)/build/checks
 
@@ -111,3 +111,25 @@ $(CHECK_PART_FLOORPLAN_DEF): $(PART_RESULTS)/2_floorplan.odb
 check-util-part: $(CHECK_PART_FLOORPLAN_DEF) $(PART_FIFO_LEF)
 	python3 scripts/utilization.py $(CHECK_PART_FLOORPLAN_DEF) $(CHECK_CELL_LEFS) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PART_FIFO_LEF)
+
+# ------------------------------------------------------------------ IR drop of the top
+# The sign-off command measures the partition's drop. At the top it stops on
+# the register file's power, which lies inside the partitions, so this
+# check stands in: the top's own grid, with each partition drawing its own
+# sign-off run's workload power and the top's cells the workload's activity.
+CHECK_ACTIVITY  = $(CHECKS)/ir_top/workload.saif
+CHECK_PART_REPORT = build/signoff/rip_part/report.json
+
+$(CHECK_ACTIVITY): $(TOP_RTL) $(MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(call SIMULATE_ACTIVITY,$@,$(BENCH_TOP).dut) $(BENCH_TOP) $(TOP_RTL) $(MODELS) $(BENCH_FILES) \
+	    +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) > $(@D)/workload.log 2>&1
+	test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS"
+
+check-ir-top: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(PART_BUILD)/rip_part_typical.lib
+	part_power=$$(python3 -c 'import json; print(json.load(open("$(CHECK_PART_REPORT)"))["figures"]["power_mw"])') && \
+	IR_SAIF=$(CHECK_ACTIVITY) IR_SAIF_SCOPE=$(BENCH_TOP)/dut IR_PART_POWER_MW=$$part_power \
+	    IR_PART_LIB=$(PART_BUILD)/rip_part_typical.lib IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
+	    IR_SPEF=$(CHECK_TOP_RESULTS)/6_final.spef IR_SDC=constraints/rip_top.sdc IR_WORK=$(CHECKS)/ir_top \
+	    $(ROUTER) scripts/top_ir.tcl > $(CHECKS)/ir_top/ir.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|top_ir)' $(CHECKS)/ir_top/ir.log || tail -n 20 $(CHECKS)/ir_top/ir.log; exit $$status
