@@ -171,7 +171,9 @@ SIGNOFF_TARGETS = signoff-part signoff-top check-scan-part check-scan-top check-
 signoff:
 	LOG_DIR=build/checks/logs scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
-signoff-part: route-part
+# The top reads the partition's final views, so they are written here, and the
+# top's targets run in a later make call, which finds them.
+signoff-part: route-part views-part
 	signoff run signoff/rip_part.toml
 
 # ------------------------------------------------------------------ partition stage reports
