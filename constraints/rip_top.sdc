@@ -59,10 +59,9 @@ if {$mode eq "func"} {
         # A lockup latch opens on the falling edge and reaches the next
         # segment's first scan input in half a cycle, across a channel. It
         # lies only on a chain, whose scan inputs are deselected while scan_en
-        # is low. Links that change clock keep the crossing bound below.
-        foreach clock {clk ring_clk} {
-            set_false_path -from [get_clocks $clock] -through $lockup_outputs -to [get_clocks $clock]
-        }
+        # is low. Links that change clock keep the crossing bound below, and
+        # no link runs from ring_clk back to ring_clk through a latch.
+        set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks clk]
     }
 }
 if {$mode eq "shift"} {
