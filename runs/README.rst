@@ -24,12 +24,18 @@ s3      rip_part    whole sign-off, record fails   +28.7      0          +4.3   
 s4      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        2696084
 t1      rip_top     detailed placement             -32.0      -32.0      n/a        n/a       n/a    4,515 [4]    8dafbe9
 t2      rip_top     routed, ECO, GDS               +3.3       0          +2.65      2         0      5,978 [4]    8dafbe9
+ts1     rip_top     whole sign-off, stopped [5]    n/a        n/a        n/a        n/a       n/a    n/a          6f0a52f
+t3      rip_top     routed, ECO, GDS               +18.2      0          +6.2       1         0      5,964 [4]    6433e2d
+ts2     rip_top     whole sign-off, FAIL [6]       +20.5      0          +0.7       n/a       0      5,765        69e67c8
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
 counted as scan flops. [3] The run used the stock register-file abstract; the
 commit holds the fix. [4] The top's own standard cells: the flow's design
-area less four partitions and three SRAMs.
+area less four partitions and three SRAMs. [5] Stopped in its DRC check,
+after the other checks had reported. [6] Failed on one exception that matched
+no path and on the missing record of the top; the rest is open on the tool
+rows of ``signoff/pending``.
 
 2  Records
 ==========
@@ -39,3 +45,4 @@ area less four partitions and three SRAMs.
 * ``rip_part_s1.rst``: first whole sign-off of the partition.
 * ``rip_part_s2.rst``: whole sign-off of the partition with the testbench, SIGNOFF PASS.
 * ``rip_part_s4.rst``: the partition rebuilt from an empty build folder, the record renewed, SIGNOFF PASS.
+* ``rip_top_t3.rst``: the top routed, its first two whole sign-off runs, the grid, ECO and constraint fixes.
