@@ -21,5 +21,5 @@ handoff: $(HANDOFF_PART) $(HANDOFF_TOP)
 	mv $(HANDOFF)/rip_top/6_final.spef $(HANDOFF)/rip_top/rip_top.spef
 	mv $(HANDOFF)/rip_part/rip_part_final.v $(HANDOFF)/rip_part/rip_part.v
 	mv $(HANDOFF)/rip_top/rip_top_final.v $(HANDOFF)/rip_top/rip_top.v
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS

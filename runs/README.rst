@@ -46,3 +46,4 @@ rows of ``signoff/pending``.
 * ``rip_part_s2.rst``: whole sign-off of the partition with the testbench, SIGNOFF PASS.
 * ``rip_part_s4.rst``: the partition rebuilt from an empty build folder, the record renewed, SIGNOFF PASS.
 * ``rip_top_t3.rst``: the top routed, its first two whole sign-off runs, the grid, ECO and constraint fixes.
+* ``rtl_freeze.rst``: the RTL freeze, with the die and the partitions' placement.
