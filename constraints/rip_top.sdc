@@ -52,6 +52,20 @@ if {$mode eq "func"} {
     # The scan outputs are undefined in functional mode (the RTL ties them
     # low), and the tester reads them only in shift mode.
     set_false_path -to [get_ports {scan_out[*]}]
+
+    # lockup latches, once the chains are stitched
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs]} {
+        # A lockup latch opens on the falling edge and reaches the next
+        # segment's first scan input in half a cycle, across a channel. It
+        # lies only on a chain, whose scan inputs are deselected while scan_en
+        # is low. Without this exception the half-cycle links from the
+        # latches behind the partitions into the top's own chain segments
+        # miss setup in this mode. Links that change clock keep the crossing
+        # bound below, and no link runs from ring_clk back to ring_clk
+        # through a latch.
+        set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks clk]
+    }
 }
 if {$mode eq "shift"} {
     # Shift mode holds the scan enable high.

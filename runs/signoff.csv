@@ -16,3 +16,18 @@ rip_part,setup_slack_ns,0.028663
 rip_part,synth_cells,28305
 rip_part,timed_endpoints,22756
 rip_part,wire_length_um,226062
+rip_top,bench_cycles,8285
+rip_top,bench_point_rate,1
+rip_top,bench_pose_latency,51
+rip_top,bench_stall_rate,0.054
+rip_top,cell_area_um2,5764.67
+rip_top,core_area_um2,132597
+rip_top,die_area_um2,135000
+rip_top,excepted_endpoints,1396
+rip_top,exceptions,13
+rip_top,hold_slack_ns,0.000742
+rip_top,max_delays_ns,10.938
+rip_top,period_ns,0.938
+rip_top,setup_slack_ns,0.020516
+rip_top,synth_cells,24781
+rip_top,wire_length_um,497091
