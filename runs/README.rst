@@ -27,6 +27,7 @@ t2      rip_top     routed, ECO, GDS               +3.3       0          +2.65  
 ts1     rip_top     whole sign-off, stopped [5]    n/a        n/a        n/a        n/a       n/a    n/a          6f0a52f
 t3      rip_top     routed, ECO, GDS               +18.2      0          +6.2       1         0      5,964 [4]    6433e2d
 ts2     rip_top     whole sign-off, FAIL [6]       +20.5      0          +0.7       n/a       0      5,765        69e67c8
+t4      rip_top     whole sign-off, stopped [7]    -73.3      -172.6     n/a        n/a       n/a    5,765        15ab5f3
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -35,7 +36,8 @@ commit holds the fix. [4] The top's own standard cells: the flow's design
 area less four partitions and three SRAMs. [5] Stopped in its DRC check,
 after the other checks had reported. [6] Failed on one exception that matched
 no path and on the missing record of the top; the rest is open on the tool
-rows of ``signoff/pending``.
+rows of ``signoff/pending``. [7] Without the lockup exception; stopped after
+its slack check failed on the paths that the exception covers.
 
 2  Records
 ==========

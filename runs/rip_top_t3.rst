@@ -119,3 +119,21 @@ Cells over both levels      137,951
 The clocks check passed with that register skew; its cause was not looked
 into in this run. The port registers lie within 23.5 ps of their mean
 arrival by the command's measure, and within 27.8 ps by the own flat check.
+
+Partial and third runs (rec, t4)
+================================
+
+A partial run with ``--record`` (bench, size, placement, routing, slack,
+exceptions) wrote the top's record, and showed the narrowed lockup exception
+still reported as matching no path while its slack check passed. The
+exception was then removed (commit 15ab5f3), and the next whole run (t4)
+failed its slack check on exactly the paths that it covers:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.073281 ns (at least 0), scan_lockup_29/Q to u_spline/g_value[34].stored[15]$_DFF_P_/SI; 4 of 13476 endpoints miss, by 0.1726 ns in all
+
+Run t4 was stopped there. The exception was restored (commit a861262), and
+the contradiction between the audit and the slack check is listed as a tool
+row in ``signoff/pending``.
