@@ -137,3 +137,15 @@ failed its slack check on exactly the paths that it covers:
 Run t4 was stopped there. The exception was restored (commit a861262), and
 the contradiction between the audit and the slack check is listed as a tool
 row in ``signoff/pending``.
+
+Own checks seen to fail
+=======================
+
+Each own check of the top was seen to fail once. The scan shift failed on a
+partition netlist in which one scan input was moved to another chain (chain 7
+then held 536 flops and 63 mismatches). Flat timing failed on layout t2
+(-5.0 ps). The IR check failed on layout t2 (3.16 %). The port-register skew
+inside flat timing failed on a copy of the t3 netlist with three buffers put
+in front of ``u_part2``'s clock pin: the pose interface of ``u_part2`` then
+spread 38.4 ps from its mean and the stream registers 57.9 ps. The SLVT count
+failed on a small DEF with one SLVT cell in two.
