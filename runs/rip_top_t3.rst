@@ -1,6 +1,6 @@
-====================================================================
-Runs t2, ts1, t3 and ts2: the top routed, its sign-off runs, and fixes
-====================================================================
+==========================================================================
+Runs t2, ts1, t3, ts2 and t4: the top routed, its sign-off runs, and fixes
+==========================================================================
 
 The top was built from an empty build folder at commit 8dafbe9 (run t2): the
 partition's routed views, synthesis with the partition box timed by its slow

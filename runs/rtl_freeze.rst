@@ -11,13 +11,13 @@ a review or a failing test.
 The die and the placement of the partitions at the freeze are given below,
 as placed in layout t3 (lower left corners, in um).
 
-==============  ======================  =============
-Object          Position or size        Orientation
-==============  ======================  =============
-Die             900 x 150 (135,000 um2)
-``u_part0``     (12.000, 12.000)        R0
-``u_part1``     (208.224, 12.000)       R0
-``u_part2``     (518.352, 12.000)       MY
-``u_part3``     (714.576, 12.000)       MY
-Partition       184.248 x 126
-==============  ======================  =============
+===============  ==========================  =============
+Object           Position or size            Orientation
+===============  ==========================  =============
+Die              900 x 150 (135,000 um2)
+``u_part0``      (12.000, 12.000)            R0
+``u_part1``      (208.224, 12.000)           R0
+``u_part2``      (518.352, 12.000)           MY
+``u_part3``      (714.576, 12.000)           MY
+Partition        184.248 x 126
+===============  ==========================  =============
