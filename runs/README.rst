@@ -28,6 +28,7 @@ ts1     rip_top     whole sign-off, stopped [5]    n/a        n/a        n/a    
 t3      rip_top     routed, ECO, GDS               +18.2      0          +6.2       1         0      5,964 [4]    6433e2d
 ts2     rip_top     whole sign-off, FAIL [6]       +20.5      0          +0.7       n/a       0      5,765        69e67c8
 t4      rip_top     whole sign-off, stopped [7]    -73.3      -172.6     n/a        n/a       n/a    5,765        15ab5f3
+m1      both        make signoff, clean clone [8]  +20.5      0          +0.7       1         0      5,765        a861262
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -37,7 +38,9 @@ area less four partitions and three SRAMs. [5] Stopped in its DRC check,
 after the other checks had reported. [6] Failed on one exception that matched
 no path and on the missing record of the top; the rest is open on the tool
 rows of ``signoff/pending``. [7] Without the lockup exception; stopped after
-its slack check failed on the paths that the exception covers.
+its slack check failed on the paths that the exception covers. [8] Figures
+of the top; the partition passed, the top failed only its record, and every
+own check passed.
 
 2  Records
 ==========
@@ -49,3 +52,4 @@ its slack check failed on the paths that the exception covers.
 * ``rip_part_s4.rst``: the partition rebuilt from an empty build folder, the record renewed, SIGNOFF PASS.
 * ``rip_top_t3.rst``: the top routed, its first two whole sign-off runs, the grid, ECO and constraint fixes.
 * ``rtl_freeze.rst``: the RTL freeze, with the die and the partitions' placement.
+* ``make_signoff_m1.rst``: make signoff from a clean checkout, both levels and every own check.

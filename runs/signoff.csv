@@ -30,4 +30,5 @@ rip_top,max_delays_ns,10.938
 rip_top,period_ns,0.938
 rip_top,setup_slack_ns,0.020516
 rip_top,synth_cells,24781
+rip_top,timed_endpoints,27564
 rip_top,wire_length_um,497091
