@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run m1: make signoff from a clean checkout, both levels
-=====================================================
+=======================================================
 
 ``make signoff`` was run in a fresh clone at commit a861262 with
 ``THREADS=8``. The clone had earlier built both levels to GDS and views there
