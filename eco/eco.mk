@@ -207,7 +207,7 @@ $(ECO_A_TOP_GDS): $(TOP_RESULTS)/6_final.gds $(ECO_A_GDS) $(ECO_A_BUILD)/rip_par
 	    PART_GDS=$(ECO_A_GDS) PART_LATENCY_DIR=$(TOP_WORK) do-gds
 	cp $(ECO_A_TOP_RESULTS)/6_final.gds $@
 
-signoff-eco-a-top: route-top route-eco-a-top views-eco-a design-eco-a
+signoff-eco-a-top: route-top route-eco-a-top views-eco-a design-eco-a $(CHECK_TOP_NETLIST)
 	signoff run signoff/rip_top_eco_a.toml $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ ECO b: synthesis

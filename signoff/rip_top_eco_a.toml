@@ -15,11 +15,17 @@ synth = "build/rip_top/synth/rip_top.v"
 def   = "build/rip_top/rip_top_final.def"
 gds   = "build/eco_a/top/rip_top.gds"
 
-# Nothing of the top's own layout changes: its DEF is the frozen one, so the
-# configuration has no [frozen] table, which the sign-off command refuses when
-# the start is the final layout itself ("frozen.start is the final layout
-# itself", run tsa1's first try). The freeze record's checksum of the DEF
-# stands in.
+# Nothing of the top's own layout changes: its DEF is the frozen one. The
+# sign-off command refuses a [frozen] start that is the final layout itself
+# ("frozen.start is the final layout itself", run tsa1's first try), so the
+# start is the netlist written from the frozen top's final database (the one
+# that the scan check and the proofs read), and the table keeps the four
+# kinds that a netlist start can hold. Placement is not compared from a
+# netlist; the freeze record's checksum of the DEF stands for it.
+[frozen]
+start  = "build/checks/rip_top_final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "ECO a changes only the partition; the top's netlist, ports and clock tree stay those of the frozen base"
 
 # ---------------------------------------------------------------- modes
 # One constraint file serves both modes: it reads SIGNOFF_MODE for the clock
