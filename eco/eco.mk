@@ -429,4 +429,22 @@ handoff-eco-b: $(HANDOFF_PART) $(HANDOFF_ECO_B_TOP)
 test-eco-cones:
 	python3 tests/eco_cones_test.py
 
+# ------------------------------------------------------------------ flat timing of each revision
+# The flat check of the base, on each revision's routed netlists and
+# parasitics: ECO a is the base top with four ECO-a partitions, ECO b the
+# ECO-b top with four base partitions and its patched constraints.
+.PHONY: check-flat-timing-eco-a check-flat-timing-eco-b
+
+check-flat-timing-eco-a: $(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_a \
+	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)' \
+	    FLAT_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_A_RESULTS)/6_final.spef)' \
+	    FLAT_SDC=constraints/rip_top.sdc
+
+check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SDC)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_b \
+	    FLAT_NETLISTS='$(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST)' \
+	    FLAT_PARASITICS='- $(ECO_B_RESULTS)/6_final.spef $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))' \
+	    FLAT_SDC=$(ECO_B_SDC)
+
 include tools/prove_eco.mk

@@ -74,6 +74,7 @@ CHECK_TOP_SPEF  = $(CHECK_TOP_RESULTS)/6_final.spef
 FLAT_LEVEL     ?= $(if $(wildcard $(CHECK_TOP_RESULTS)/6_final.odb),rip_top,rip_part)
 FLAT_CORNERS    = SS FF
 FLAT_MODES      = func shift
+FLAT_DIR       ?= $(CHECKS)/flat
 
 ifeq ($(FLAT_LEVEL),rip_top)
 FLAT_NETLISTS   = $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
@@ -86,12 +87,12 @@ FLAT_SDC        = constraints/rip_part.sdc
 endif
 
 check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC)
-	@mkdir -p $(CHECKS)/flat
+	@mkdir -p $(FLAT_DIR)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
-	        log=$(CHECKS)/flat/$(FLAT_LEVEL)_$${mode}_$$corner.log; \
-	        FLAT_WORK=$(CHECKS)/flat FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) \
+	        log=$(FLAT_DIR)/$(FLAT_LEVEL)_$${mode}_$$corner.log; \
+	        FLAT_WORK=$(FLAT_DIR) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) \
 	            FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_SDC=$(FLAT_SDC) \
 	            $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -E '^(FIGURE|flat_timing)' $$log || { tail -n 20 $$log; status=1; }; \
