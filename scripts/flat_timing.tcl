@@ -39,12 +39,54 @@ foreach {path spef} $::env(FLAT_PARASITICS) {
 # A SPEF of another layout leaves nets partly annotated and the slack
 # optimistic. Unloaded outputs have no wire and may stay unannotated.
 set annotation $::env(FLAT_WORK)/annotation_${mode}_$corner.txt
-report_parasitic_annotation > $annotation
+report_parasitic_annotation -report_unannotated > $annotation
 set channel [open $annotation]
 set annotation_text [read $channel]
 close $channel
-puts $annotation_text
 if {![regexp {Found (\d+) partially unannotated} $annotation_text -> partial] || $partial > 0} {
+    puts $annotation_text
+    puts "flat_timing: $mode $corner: FAIL, parasitics do not match the netlist"
+    exit 1
+}
+
+# A SPEF of an older layout leaves the nets that it lacks wholly
+# unannotated, so each unannotated driver must have no load.
+set unannotated 0
+set loaded {}
+foreach line [split $annotation_text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    incr unannotated
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+        puts "flat_timing: $mode $corner: FAIL, unannotated driver $name not found"
+        exit 1
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $driver] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "input"} {
+                incr loads
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "output"} {
+                incr loads
+            }
+        }
+    }
+    if {$loads > 0} {
+        lappend loaded $name
+    }
+}
+puts "flat_timing: $unannotated unannotated drivers, [llength $loaded] of them with loads"
+if {[llength $loaded] > 0} {
+    puts "flat_timing: first drivers with loads: [lrange $loaded 0 4]"
     puts "flat_timing: $mode $corner: FAIL, parasitics do not match the netlist"
     exit 1
 }
