@@ -278,7 +278,10 @@ Under ECO b a waiting request holds the pose of its group. The partition then
 stops taking points once its FIFO is full and resumes when the covering knot is
 stored, while the other partitions are still served. The wait is avoided when
 the newest knot lies no more than one knot interval before the timestamps of
-the groups.
+the groups. A waiting request keeps its reference pose in use, so a
+``REF_COMMIT`` to that pose is held, and node 2 answers retry, until the
+covering knot is stored (Narew-RIP Interface Specification, section 10.3). This
+follows from the RTL and is not covered by a testbench run.
 
 ------------------------
 8  Restrictions

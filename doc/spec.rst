@@ -139,7 +139,11 @@ A reset of the ring domain alone clears the ring stages and returns the ring
 side of each bridge to idle. Frames on the ring are lost, and a fetch before
 the next accepted read returns error. Configuration registers, status and core
 traffic are not affected. A core-side access that the core side has already
-seen completes, but its outcome is not reported on the ring.
+seen completes, but its outcome is not reported on the ring. The one exception
+is a ``REF_COMMIT`` held because its pose is in use: the ring side drops its
+request, and the core side cancels the commit unless the pose becomes free
+before it sees the request fall (Narew-RIP Interface Specification, section
+10.3).
 
 2.5  Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,6 +44,8 @@ eb2     rip_top     ECO b, padding 2 sites         n/a        n/a        n/a    
 eb3     rip_top     ECO b, padding 4 sites         -15.1      -15.1      +10.2      n/a       0      n/a          52b6dc1
 eb4     rip_top     ECO b, repair and skew         +1.2       0          +4.3       n/a       0      n/a          30e4d8a
 tsb1    rip_top     ECO b top, sign-off, release   +19.8      0          +3.6       n/a       0      n/a          30e4d8a
+m3      all five    make signoff, release, PASS    +19.8[11]  0          +3.6[11]   n/a       0      n/a          2e9986e
+fm3     rip_top     flat timing, ECO b, on m3      +1.2       0          +4.3       n/a       n/a    n/a          b70076c
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -56,7 +58,8 @@ rows of ``signoff/pending``. [7] Without the lockup exception; stopped after
 its slack check failed on the paths that the exception covers. [8] Figures
 of the top; the partition passed, the top failed only its record, and every
 own check passed. [9] Partition figures; the top's equal those of ts4.
-[10] With the padding set in the working tree.
+[10] With the padding set in the working tree. [11] The lowest of the five
+level and revision runs, that of the ECO-b top; each is in its record.
 
 2  Records
 ==========
@@ -75,23 +78,28 @@ own check passed. [9] Partition figures; the top's equal those of ts4.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
 * ``eco_b.rst``: ECO b on the frozen top.
+* ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
+* ``handoff.rst``: the hand-off files of release 1.0 with their checksums.
 
 3  Release 1.0
 ==============
 
-Release 1.0 is tagged ``v1.0``. Its sign-off runs, each with the release bars
-(``--release``), are:
+Release 1.0 is tagged ``v1.0`` on commit 2e9986e, the commit that run m3
+used. Its sign-off runs, each with the release bars (``--release``), were all
+made by ``make signoff`` in that one run, from a clean checkout:
 
 =========================  =====  ===============  ==========================================
 Level and revision         Run    Files of commit  Verdict
 =========================  =====  ===============  ==========================================
-``rip_part``, base         m2     78cd586          SIGNOFF PASS, 29 checks, 76 min with the top
-``rip_top``, base          m2     78cd586          SIGNOFF PASS, 30 checks
-``rip_part``, ECO a        sa1    2e78675          SIGNOFF PASS, 30 checks, about 17 min
-``rip_top``, ECO a         tsa1   30e4d8a          SIGNOFF PASS, 30 checks, about 50 min
-``rip_top``, ECO b         tsb1   30e4d8a          SIGNOFF PASS, 31 checks, about 41 min
+``rip_part``, base         m3     2e9986e          SIGNOFF PASS, 29 checks, 1,330 s
+``rip_top``, base          m3     2e9986e          SIGNOFF PASS, 30 checks, 2,527 s
+``rip_part``, ECO a        m3     2e9986e          SIGNOFF PASS, 30 checks, 981 s
+``rip_top``, ECO a         m3     2e9986e          SIGNOFF PASS, 31 checks, 2,296 s
+``rip_top``, ECO b         m3     2e9986e          SIGNOFF PASS, 31 checks, 2,993 s
 =========================  =====  ===============  ==========================================
 
-The commits after 78cd586 leave every input of the base's layouts as it was:
-they add the ECO stages, configurations and records. ``make signoff`` with all
-five revisions in it was not run from a clean checkout.
+The whole run, with every own check and the three proofs, took 3 h 14 min;
+the times above include each revision's build. Runs m2, sa1, tsa1 and tsb1
+gave the same verdicts and figures earlier, one level or revision at a time.
+The commits after 2e9986e add the flat timing of the ECO revisions, tighten
+the flat check and record the runs; they change no input of a layout.

@@ -69,13 +69,15 @@ Run tsa1: the top of revision ECO a
 The top of ECO a is the frozen top with the ECO-a partition: the top's
 netlist and DEF are the base's, the stream merges the ECO-a partition's GDS
 (``make route-eco-a-top``), and the top is timed by the ECO-a partition's
-views. ``signoff/rip_top_eco_a.toml`` keeps the netlist, the placement and
-the base layers of the top as ``[frozen]``.
+views.
 
-The configuration has no ``[frozen]`` table: a first try with one, whose
-start was the frozen DEF, stopped with "frozen.start is the final layout
-itself", since the top's layout is the frozen one. The DEF's checksum in the
-netlist freeze record stands in.
+The configuration of run tsa1 had no ``[frozen]`` table: a first try with
+one, whose start was the frozen DEF, stopped with "frozen.start is the final
+layout itself", since the top's layout is the frozen one. From commit
+2e9986e the table starts from the netlist written from the frozen top's
+database and keeps ports, netlist, clock tree and logic. In run m3 it passed
+with 0 cells added, removed or resized (``runs/make_signoff_m3.rst``). The
+DEF's checksum in the netlist freeze record stands for the placement.
 
 ``signoff run signoff/rip_top_eco_a.toml --release`` on the files of commit
 30e4d8a, after a ``--record`` run of the figure checks, ended in

@@ -20,10 +20,13 @@ rip_top    ``build/rip_top/rip_top_final.def``     0ffce9744e252f880a0e15bd23a4a
 =========  ======================================  ==================================================================
 
 The files come from ``make route-part`` and ``make route-top``.
-The same checksums came out of the working build and of the clean clone of
-run m2. The ECO stages start from the routed databases behind these DEFs
-(``6_final.odb`` and ``6_final.spef`` of each level's flow), and each ECO
-revision's ``[frozen]`` check compares its final layout with these DEFs.
+The same checksums came out of the working build and of the clean clones of
+runs m2 and m3. The ECO stages start from the routed databases behind these
+DEFs (``6_final.odb`` and ``6_final.spef`` of each level's flow). The
+``[frozen]`` checks of the ECO-a partition and the ECO-b top compare their
+final layouts with these DEFs; that of the ECO-a top, whose layout is the
+frozen top itself, compares its netlist with the one written from the frozen
+top's database.
 
 Cell counts for the 2 % share
 =============================
