@@ -13,6 +13,9 @@ LINT       = gatesyn lint --rules chip --top
 ROUTER_EXE := $(shell command -v laypnr)
 ROUTER     = $(ROUTER_EXE) -exit
 FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE)
+# TIMER_SETUP is sourced by a check that times with the router, so that its
+# timer reads arcs as the sign-off timer does.
+TIMER_SETUP = $(CURDIR)/tools/timer_setup.tcl
 
 # ------------------------------------------------------------------ simulation
 # SIMULATE TOP FILE... +PLUSARG...
