@@ -170,7 +170,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signoff-eco-b \
                   check-scan-part check-scan-top check-reset-x \
                   check-slvt-part check-slvt-top check-util-part check-flat-timing check-ir-top \
-                  check-scan-eco-b check-flat-timing-eco-a check-flat-timing-eco-b \
+                  report-clock-top check-scan-eco-b check-flat-timing-eco-a check-flat-timing-eco-b \
+                  report-clock-top-eco-a report-clock-top-eco-b check-ir-top-eco-a check-ir-top-eco-b \
                   prove-top-final prove-eco-a prove-eco-b
 
 .PHONY: signoff

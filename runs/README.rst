@@ -80,6 +80,7 @@ level and revision runs, that of the ECO-b top; each is in its record.
 * ``eco_b.rst``: ECO b on the frozen top.
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.0 with their checksums.
+* ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
 
 3  Release 1.0
 ==============

@@ -76,17 +76,34 @@ FLAT_CORNERS    = SS FF
 FLAT_MODES      = func shift
 FLAT_DIR       ?= $(CHECKS)/flat
 
+# Flat timing reads the sign-off command's own extraction of each level, with
+# CORNER standing for the corner, and not the flow's. The flow's extraction
+# reads about 9 % more capacitance and took 18 ps of setup slack from the
+# ECO-b top against sign-off. The level's sign-off run must therefore come
+# first, after its last layout.
+SIGNOFF_PARASITICS = $(CURDIR)/build/signoff/$(1)/parasitics
+FLAT_PART_SPEF     = $(call SIGNOFF_PARASITICS,rip_part)/CORNER.spef
+FLAT_TOP_SPEF      = $(call SIGNOFF_PARASITICS,rip_top)/CORNER.spef
+SIGNOFF_SPEF_STALE = @echo "$@ is missing or older than $<, so the sign-off run of its level must come first"; exit 1
+
 ifeq ($(FLAT_LEVEL),rip_top)
 FLAT_NETLISTS   = $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
-FLAT_PARASITICS = - $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))
+FLAT_PARASITICS = - $(FLAT_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))
 FLAT_SDC        = constraints/rip_top.sdc
 else
 FLAT_NETLISTS   = $(CHECK_PART_NETLIST)
-FLAT_PARASITICS = - $(CHECK_PART_SPEF)
+FLAT_PARASITICS = - $(FLAT_PART_SPEF)
 FLAT_SDC        = constraints/rip_part.sdc
 endif
+FLAT_SPEFS = $(sort $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(filter %.spef,$(FLAT_PARASITICS)))))
 
-check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC)
+$(call SIGNOFF_PARASITICS,rip_part)/%.spef: $(PART_FINAL_DEF)
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_top)/%.spef: $(TOP_WORK)/rip_top_final.def
+	$(SIGNOFF_SPEF_STALE)
+
+check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_SPEFS)
 	@mkdir -p $(FLAT_DIR)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
@@ -94,7 +111,7 @@ check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC)
 	        log=$(FLAT_DIR)/$(FLAT_LEVEL)_$${mode}_$$corner.log; \
 	        FLAT_WORK=$(FLAT_DIR) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) \
 	            FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_SDC=$(FLAT_SDC) \
-	            $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	            FLAT_TIMER_SETUP=$(TIMER_SETUP) $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -E '^(FIGURE|flat_timing)' $$log || { tail -n 20 $$log; status=1; }; \
 	    done; \
 	done; \
@@ -103,14 +120,19 @@ check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC)
 # ------------------------------------------------------------------ clock tree of the top
 # Latency of each part of the top's clock, global skew and the OCV cost of
 # the uncommon branches, over both levels flat at SS and FF.
-report-clock-top: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
-	@mkdir -p $(CHECKS)/clock
+CLOCK_DIR        ?= $(CHECKS)/clock
+CLOCK_NETLISTS   ?= $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+CLOCK_PARASITICS ?= - $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))
+CLOCK_SDC        ?= constraints/rip_top.sdc
+
+report-clock-top: $(CLOCK_NETLISTS)
+	@mkdir -p $(CLOCK_DIR)
 	status=0; \
 	for corner in SS FF; do \
-	    log=$(CHECKS)/clock/rip_top_$$corner.log; \
-	    FLAT_CORNER=$$corner FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)' \
-	        FLAT_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))' \
-	        FLAT_SDC=constraints/rip_top.sdc $(ROUTER) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	    log=$(CLOCK_DIR)/rip_top_$$corner.log; \
+	    FLAT_CORNER=$$corner FLAT_NETLISTS='$(CLOCK_NETLISTS)' \
+	        FLAT_PARASITICS='$(CLOCK_PARASITICS)' \
+	        FLAT_SDC=$(CLOCK_SDC) $(ROUTER) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(clock_tree|segment|pin to|trunk|spine|u_part|u_knot|scan_lockup|centre|FIGURE)' $$log || { tail -n 20 $$log; status=1; }; \
 	done; \
 	exit $$status
@@ -133,8 +155,14 @@ check-util-part: $(CHECK_PART_FLOORPLAN_DEF) $(PART_FIFO_LEF)
 # the register file's power, which lies inside the partitions, so this
 # check stands in: the top's own grid, with each partition drawing its own
 # sign-off run's workload power and the top's cells the workload's activity.
-CHECK_ACTIVITY  = $(CHECKS)/ir_top/workload.saif
-CHECK_PART_REPORT = build/signoff/rip_part/report.json
+CHECK_ACTIVITY      = $(CHECKS)/ir_top/workload.saif
+TOP_IR_DIR         ?= $(CHECKS)/ir_top
+TOP_IR_ACTIVITY    ?= $(CHECK_ACTIVITY)
+TOP_IR_DB          ?= $(CHECK_TOP_RESULTS)/6_final.odb
+TOP_IR_SPEF        ?= $(CHECK_TOP_RESULTS)/6_final.spef
+TOP_IR_SDC         ?= constraints/rip_top.sdc
+TOP_IR_PART_LIB    ?= $(PART_BUILD)/rip_part_typical.lib
+CHECK_PART_REPORT  ?= build/signoff/rip_part/report.json
 
 $(CHECK_ACTIVITY): $(TOP_RTL) $(MODELS) $(BENCH_FILES)
 	@mkdir -p $(@D)
@@ -142,10 +170,10 @@ $(CHECK_ACTIVITY): $(TOP_RTL) $(MODELS) $(BENCH_FILES)
 	    +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) > $(@D)/workload.log 2>&1
 	test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS"
 
-check-ir-top: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(PART_BUILD)/rip_part_typical.lib
+check-ir-top: $(TOP_IR_ACTIVITY) $(TOP_IR_DB) $(TOP_IR_PART_LIB)
 	part_power=$$(python3 -c 'import json; print(json.load(open("$(CHECK_PART_REPORT)"))["figures"]["power_mw"])') && \
-	IR_SAIF=$(CHECK_ACTIVITY) IR_SAIF_SCOPE=$(BENCH_TOP)/dut IR_PART_POWER_MW=$$part_power \
-	    IR_PART_LIB=$(PART_BUILD)/rip_part_typical.lib IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
-	    IR_SPEF=$(CHECK_TOP_RESULTS)/6_final.spef IR_SDC=constraints/rip_top.sdc IR_WORK=$(CHECKS)/ir_top \
-	    $(ROUTER) scripts/top_ir.tcl > $(CHECKS)/ir_top/ir.log 2>&1; \
-	status=$$?; grep -E '^(FIGURE|top_ir)' $(CHECKS)/ir_top/ir.log || tail -n 20 $(CHECKS)/ir_top/ir.log; exit $$status
+	IR_SAIF=$(TOP_IR_ACTIVITY) IR_SAIF_SCOPE=$(BENCH_TOP)/dut IR_PART_POWER_MW=$$part_power \
+	    IR_PART_LIB=$(TOP_IR_PART_LIB) IR_DB=$(TOP_IR_DB) \
+	    IR_SPEF=$(TOP_IR_SPEF) IR_SDC=$(TOP_IR_SDC) IR_WORK=$(TOP_IR_DIR) \
+	    $(ROUTER) scripts/top_ir.tcl > $(TOP_IR_DIR)/ir.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|top_ir)' $(TOP_IR_DIR)/ir.log || tail -n 20 $(TOP_IR_DIR)/ir.log; exit $$status

@@ -26,9 +26,16 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
+# ------------------------------------------------------------------ timer
+# Settings of the router's own timer, so that it reads each arc as the
+# sign-off timer does.
+source $::env(FLAT_TIMER_SETUP)
+
 # ------------------------------------------------------------------ parasitics
-# Pairs of instance path and SPEF; the path "-" stands for the top itself.
+# Pairs of instance path and SPEF; the path "-" stands for the top itself, and
+# CORNER in a file name for the session's corner.
 foreach {path spef} $::env(FLAT_PARASITICS) {
+    set spef [string map [list CORNER $corner] $spef]
     if {$path eq "-"} {
         read_spef $spef
     } else {

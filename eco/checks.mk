@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------------------
+# checks.mk   Clock report and top IR drop of the ECO revisions
+# ------------------------------------------------------------------------------
+
+.PHONY: report-clock-top-eco-a report-clock-top-eco-b check-ir-top-eco-a check-ir-top-eco-b
+
+# ------------------------------------------------------------------ inputs
+# ECO a is the base top with four ECO-a partitions, ECO b the ECO-b top with
+# four base partitions and its patched constraints.
+ECO_A_PART_SPEF   = $(ECO_A_RESULTS)/6_final.spef
+ECO_A_PART_LIB    = $(ECO_A_BUILD)/rip_part_typical.lib
+ECO_A_PART_REPORT = build/signoff/rip_part-eco_a/report.json
+ECO_B_TOP_DB      = $(ECO_B_RESULTS)/6_final.odb
+ECO_B_TOP_SPEF    = $(ECO_B_RESULTS)/6_final.spef
+ECO_B_ACTIVITY    = $(CHECKS)/ir_top_eco_b/workload.saif
+
+# ------------------------------------------------------------------ clock tree
+report-clock-top-eco-a: $(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)
+	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_a \
+	    CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)' \
+	    CLOCK_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_A_PART_SPEF))' \
+	    CLOCK_SDC=constraints/rip_top.sdc
+
+report-clock-top-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SDC)
+	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_b \
+	    CLOCK_NETLISTS='$(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST)' \
+	    CLOCK_PARASITICS='- $(ECO_B_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))' \
+	    CLOCK_SDC=$(ECO_B_SDC)
+
+# ------------------------------------------------------------------ workload activity of ECO b
+# As the base's workload run, but on the patched copy, from inside it and with
+# its own file list and clock period, as bench-eco-b runs the testbench.
+$(ECO_B_ACTIVITY): $(ECO_B_SRC)/.patched
+	@mkdir -p $(@D)
+	cd $(ECO_B_SRC) && \
+	period=$$(python3 -c 'import json; print(json.load(open("designs/rip_top.json"))["clocks"][0]["period_ns"])') && \
+	sources="$$(python3 -c 'import glob, json; d = json.load(open("designs/rip_top.json")); \
+	    print(" ".join(d["files"] + sorted(glob.glob("rtl/models/*.v")) + d["bench"]["files"]))')" && \
+	$(call SIMULATE_ACTIVITY,$@,$(BENCH_TOP).dut) $(BENCH_TOP) $$sources \
+	    +test=workload +seed=1 +period_ns=$$period > $(@D)/workload.log 2>&1
+	test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS"
+
+# ------------------------------------------------------------------ IR drop of the top
+# The top's activity in ECO a is the base's, since its top RTL is unchanged.
+check-ir-top-eco-a: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_A_PART_LIB)
+	@mkdir -p $(CHECKS)/ir_top_eco_a
+	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_a \
+	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
+	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \
+	    TOP_IR_PART_LIB=$(ECO_A_PART_LIB) CHECK_PART_REPORT=$(ECO_A_PART_REPORT)
+
+check-ir-top-eco-b: $(ECO_B_ACTIVITY) $(ECO_B_RESULTS)/6_final.gds $(PART_BUILD)/rip_part_typical.lib $(ECO_B_SDC)
+	@mkdir -p $(CHECKS)/ir_top_eco_b
+	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_b \
+	    TOP_IR_ACTIVITY=$(ECO_B_ACTIVITY) TOP_IR_DB=$(ECO_B_TOP_DB) \
+	    TOP_IR_SPEF=$(ECO_B_TOP_SPEF) TOP_IR_SDC=$(ECO_B_SDC) \
+	    TOP_IR_PART_LIB=$(PART_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part/report.json
