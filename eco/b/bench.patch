@@ -1,5 +1,5 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 2f31e2a..e658af6 100644
+index 2f31e2a..6a5875e 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
 @@ -77,7 +77,8 @@
@@ -8,7 +8,7 @@ index 2f31e2a..e658af6 100644
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
 +      "+test=ring +seed=4 +ring_period_ns=15.7",
-+      "+test=knot_wait +seed=1"
++      "+test=knot_wait,commit_wait +seed=1"
      ]
    },
    "spec": "doc/spec.rst",
@@ -58,7 +58,7 @@ index a716ba8..2f861fc 100644
    // Spline unit
    // ----------------------------------------------------------------------------
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 85081b3..f356378 100644
+index 85081b3..8b66a86 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -69,7 +69,15 @@ index 85081b3..f356378 100644
  
    // ----------------------------------------------------------------------------
    // Device under test
-@@ -204,6 +205,9 @@ module rip_tb;
+@@ -164,6 +165,7 @@ module rip_tb;
+   // ----------------------------------------------------------------------------
+ 
+   string       test_name = "workload";
++  string       test_names [$];
+   real         period_ns = 0.938;
+   real         ring_period_ns = 10.0;
+   real         ring_phase_ns = 3.17;
+@@ -204,6 +206,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
@@ -79,7 +87,7 @@ index 85081b3..f356378 100644
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -432,6 +436,7 @@ module rip_tb;
+@@ -432,6 +437,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -87,7 +95,7 @@ index 85081b3..f356378 100644
        end
      endfunction
  
-@@ -534,6 +539,14 @@ module rip_tb;
+@@ -534,6 +540,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -102,7 +110,7 @@ index 85081b3..f356378 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -552,7 +565,11 @@ module rip_tb;
+@@ -552,7 +566,11 @@ module rip_tb;
            end else begin
              pose_t pose;
              bit    clamp_old;
@@ -115,7 +123,7 @@ index 85081b3..f356378 100644
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1470,6 +1487,27 @@ module rip_tb;
+@@ -1470,6 +1488,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -143,7 +151,7 @@ index 85081b3..f356378 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1505,6 +1543,7 @@ module rip_tb;
+@@ -1505,6 +1544,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -151,7 +159,7 @@ index 85081b3..f356378 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1540,6 +1579,30 @@ module rip_tb;
+@@ -1540,6 +1580,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -182,7 +190,7 @@ index 85081b3..f356378 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2649,6 +2712,158 @@ module rip_tb;
+@@ -2649,10 +2713,303 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -338,14 +346,186 @@ index 85081b3..f356378 100644
 +      final_checks();
 +    endtask
 +
++    // ------------------------------------------------------------------------
++    // Test: reference pose commit behind a waiting request
++    // ------------------------------------------------------------------------
++
++    task automatic test_commit_wait();
++      pose_t       frame_pose = make_ref(0.06, 0.01, -0.02, 0.4, -0.3, 0.1);
++      pose_t       next_pose = make_ref(-0.09, -0.02, 0.015, -0.5, 0.25, -0.1);
++      logic [15:0] commit_word = 16'h0001;
++      logic [15:0] held_read;
++      logic [1:0]  status;
++      logic [15:0] rdata;
++      bit          lost;
++      real         covered_ns = 0.0;
++      real         node_ns = 0.0;
++      traj_yaw_rate = 0.02;
++      traj_tilt = 0.02;
++      traj_move = 6.0;
++      traj_origin = 0;
++      bring_up();
++      configure_all(16'hEC00, 7);
++      stage_pose(frame_pose);
++      commit_pose(1, 0);
++      load_knots(0, 8);
++
++      // frame 0 of partition 1 ends with a request 3.5 intervals past knot 7
++      knot_case_group(1, 5, 0.5);
++      knot_case_group(1, 10, 0.5);
++      queue_eof(1);
++      start_streams();
++      wait_cycles(150);
++      check_register(node_of(1), P_STATUS, 16'h0021, 16'h0021, "STATUS with frame 0 ended behind a waiting request");
++      if (ing_queue[1].size() == 0) fail("partition 1: model has no waiting group");
++      check_flags(FLAG_KNOT_WAIT, "FLAGS once the wait started");
++
++      // a zero in bit 3 keeps the flag, and the wait does not set it again
++      top_write(T_FLAGS, 16'h0007);
++      check_flags(FLAG_KNOT_WAIT, "FLAGS after writing ones to the other flags");
++      top_write(T_FLAGS, 16'h0008);
++      queue_knot(8);
++      wait_knots_sent(400);
++      check_waiting(1, "request 2.5 intervals past knot 8");
++      check_flags(4'h0, "FLAGS after a knot that does not end the wait");
++
++      // The host stages the pose of frame 2 and commits it to parity 0, which
++      // the ingress has left but the waiting request still holds.
++      stage_pose(next_pose);
++      ring_read(TOP_NODE, T_SENSOR_STATUS, held_read);
++      if (held_read[6] !== 1'b1)
++        fail($sformatf("SENSOR_STATUS %h does not show sensor 1 parity 0 in use by the waiting request", held_read));
++      commit_held = 1;
++      commit_pose(1, 0);
++      commit_held = 0;
++
++      // node 2 retries while the request waits, across a knot that does not cover it
++      knot_case_group(3, 6, 0.25);
++      queue_eof(3);
++      for (int round = 0; round < 2; round++) begin
++        expect_status(CMD_WRITE, TOP_NODE, T_REF_STAGE, ~next_pose[15:0], ST_RETRY,
++                      "REF_STAGE0 write behind a held commit");
++        expect_status(CMD_READ, TOP_NODE, T_FLAGS, 16'h0, ST_RETRY, "FLAGS read behind a held commit");
++        expect_status(CMD_WRITE, TOP_NODE, T_REF_COMMIT, commit_word, ST_RETRY,
++                      "REF_COMMIT repeated behind a held commit");
++        ring_probe(CMD_FETCH, TOP_NODE, T_SENSOR_STATUS, 16'h0, status, rdata, lost);
++        if (lost || status != ST_DONE || rdata !== held_read)
++          fail($sformatf("fetch behind a held commit: status %0d lost %b data %h, expected done with %h", status, lost,
++                         rdata, held_read));
++        check_waiting(1, "request behind a held commit");
++        if (round == 0) begin
++          queue_knot(9);
++          wait_knots_sent(400);
++        end
++      end
++      check_register(node_of(3), P_STATUS, 16'h0000, 16'h0020, "partition 3 request served behind a held commit");
++
++      // Knot 10 ends the wait. The repeated commit can be taken only once the
++      // pose is out, at least 42 cycles after the knot, and must be taken
++      // within 64 cycles plus 20 ring_clk cycles for the handshake and the
++      // host's next frame.
++      fork
++        begin
++          queue_knot(10);
++          while (kn_queue.size() > 0 || kn_tvalid) @(negedge clk);
++          covered_ns = $realtime;
++        end
++        begin
++          status = ST_RETRY;
++          for (int tries = 0; tries < 40 && status == ST_RETRY; tries++) begin
++            ring_probe(CMD_WRITE, TOP_NODE, T_REF_COMMIT, commit_word, status, rdata, lost);
++            node_ns = tx_time[0] + 2.0 * ring_period_ns;
++          end
++        end
++      join
++      ref_pose[1][0] = ref_stage;
++      if (status != ST_DONE)
++        fail($sformatf("REF_COMMIT repeated after the covering knot ended with status %0d", status));
++      else if (node_ns < covered_ns + 42.0 * period_ns)
++        fail($sformatf("REF_COMMIT taken %0.1f ns after the covering knot, before the pose was delivered",
++                       node_ns - covered_ns));
++      else if (node_ns > covered_ns + 64.0 * period_ns + 20.0 * ring_period_ns)
++        fail($sformatf("REF_COMMIT still retried %0.1f ns after the covering knot", node_ns - covered_ns));
++      $display("held REF_COMMIT: repeated frame taken %0.1f ns after the covering knot", node_ns - covered_ns);
++
++      // the copy holds the staging set as it was when the commit was written
++      check_register(TOP_NODE, T_REF_STAGE, next_pose[15:0], 16'hFFFF, "REF_STAGE0 after writes behind a held commit");
++      for (int i = 0; i < 12; i++)
++        check_register(TOP_NODE, T_REF_POSE + 8'(16 * 2 + i), next_pose[16*i +: 16], 16'hFFFF,
++                       $sformatf("REF_POSE sensor 1 parity 0 value %0d after the held commit", i));
++      check_register(TOP_NODE, T_SENSOR_STATUS, 16'h0000, 16'h0040, "SENSOR_STATUS after the held commit");
++      check_flags(4'h0, "FLAGS after the wait ended");
++      final_checks();
++    endtask
++
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -2842,6 +3057,7 @@ module rip_tb;
-       "ring":       bench.test_ring();
-       "resets":     bench.test_resets();
-       "edges":      bench.test_edges();
-+      "knot_wait":  bench.test_knot_wait();
-       default:      bench.fail($sformatf("unknown test %s", test_name));
-     endcase
+ 
++    // A run may chain tests with commas between their names
++    function automatic void split_test_names();
++      int start = 0;
++      test_names.delete();
++      for (int i = 0; i <= test_name.len(); i++) begin
++        if (i == test_name.len() || test_name[i] == ",") begin
++          test_names.push_back(test_name.substr(start, i - 1));
++          start = i + 1;
++        end
++      end
++    endfunction
++
++    // Both resets at their minimum length before the next chained test, which
++    // starts with the bring-up, and the stimulus settings as at the start.
++    task automatic reset_between_tests();
++      flush_streams();
++      pt_go = 0;
++      kn_gap_pct = 0;
++      for (int s = 0; s < 4; s++) begin
++        pt_gap_pct[s] = 0;
++        im_ready_pct[s] = 100;
++        no_stall_check[s] = 0;
++        firing_index[s] = 0;
++      end
++      clear_statistics();
++      assert_core_reset();
++      assert_ring_reset();
++    endtask
++
+     task automatic finish_run();
+       $display("ring frames retried: %0d", ring_retries);
+       $display("FIGURE cycles %0d", cycle);
+@@ -2833,17 +3190,23 @@ module rip_tb;
+ 
+     $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
+              ring_period_ns);
+-    case (test_name)
+-      "workload":   bench.test_workload();
+-      "frames":     bench.test_frames();
+-      "knots":      bench.test_knots();
+-      "banks":      bench.test_banks();
+-      "contention": bench.test_contention();
+-      "ring":       bench.test_ring();
+-      "resets":     bench.test_resets();
+-      "edges":      bench.test_edges();
+-      default:      bench.fail($sformatf("unknown test %s", test_name));
+-    endcase
++    bench.split_test_names();
++    foreach (test_names[i]) begin
++      if (i > 0) bench.reset_between_tests();
++      case (test_names[i])
++        "workload":    bench.test_workload();
++        "frames":      bench.test_frames();
++        "knots":       bench.test_knots();
++        "banks":       bench.test_banks();
++        "contention":  bench.test_contention();
++        "ring":        bench.test_ring();
++        "resets":      bench.test_resets();
++        "edges":       bench.test_edges();
++        "knot_wait":   bench.test_knot_wait();
++        "commit_wait": bench.test_commit_wait();
++        default:       bench.fail($sformatf("unknown test %s", test_names[i]));
++      endcase
++    end
      bench.finish_run();
+   end
+ 
