@@ -219,7 +219,7 @@ ECO_B_RTL     = $(addprefix $(ECO_B_SRC)/,$(TOP_RTL))
 ECO_B_SDC     = $(ECO_B_SRC)/constraints/rip_top.sdc
 ECO_B_NETLIST = $(ECO_B_BUILD)/synth/rip_top.v
 
-.PHONY: synth-eco-b cones-eco-b route-eco-b views-eco-b netlist-eco-b frozen-eco-b signoff-eco-b
+.PHONY: synth-eco-b route-eco-b views-eco-b netlist-eco-b frozen-eco-b signoff-eco-b
 
 synth-eco-b: $(ECO_B_NETLIST)
 
@@ -232,11 +232,31 @@ $(ECO_B_NETLIST): $(STAMPS)/eco-b-synth.sha
 	@test -s $@
 $(eval $(call stamp,eco-b-synth,$(ECO_B_RTL) $(ECO_B_SDC) tools/synth.tcl $(PART_BUILD)/rip_part_slow.lib))
 
-# ------------------------------------------------------------------ ECO b: flat netlist and cone copy
+# ------------------------------------------------------------------ ECO b: the new logic alone
+# The size of the change: the logic that ECO b adds, synthesized with the
+# base's script and cut at the base signals that it reads.
+ECO_B_LOGIC = $(ECO_B_BUILD)/new_logic/rip_eco_b_logic.v
+
+.PHONY: synth-eco-b-logic
+
+synth-eco-b-logic: $(ECO_B_LOGIC)
+
+$(ECO_B_LOGIC): eco/b/new_logic.sv eco/b/new_logic.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) rip_eco_b_logic $(@D) eco/b/new_logic.sdc $(ECO_THREADS) eco/b/new_logic.sv > $(@D)/synth.log 2>&1
+	@test -s $@
+	grep -c '^ *[A-Z][A-Za-z0-9]*_ASAP7_75t_[LRS]*L* ' $@ | sed 's/^/cells /'
+
+# ------------------------------------------------------------------ ECO b: flat netlist and patch
 # The base side is the netlist written from the frozen top's final database.
-ECO_B_FLAT  = $(ECO_B_BUILD)/cones/rip_top_flat.v
-ECO_B_ROOTS = eco/b/roots.txt
-ECO_B_EDITS = $(ECO_B_BUILD)/cones/eco_b.tcl
+# The patch rewires the base where the function first changes (eco/b/patch.txt)
+# and copies the new logic's cells, reading base nets of equal function.
+ECO_B_FLAT     = $(ECO_B_BUILD)/cones/rip_top_flat.v
+ECO_B_PATCH    = eco/b/patch.txt
+ECO_B_EDITS    = $(ECO_B_BUILD)/patch/eco_b.tcl
+ECO_LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY    = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz))) \
+                 $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 $(ECO_B_FLAT): $(ECO_B_NETLIST) flow/eco_flatten.tcl
 	@mkdir -p $(@D)
@@ -245,11 +265,15 @@ $(ECO_B_FLAT): $(ECO_B_NETLIST) flow/eco_flatten.tcl
 	    $(ROUTER) flow/eco_flatten.tcl > $(@D)/flatten.log 2>&1
 	@test -s $@
 
-cones-eco-b: $(ECO_B_EDITS)
+.PHONY: patch-eco-b
 
-$(ECO_B_EDITS): $(ECO_B_FLAT) $(CHECK_TOP_NETLIST) $(ECO_B_ROOTS) scripts/eco_cones.py
-	python3 scripts/eco_cones.py --new $(ECO_B_FLAT) --base $(CHECK_TOP_NETLIST) --roots $(ECO_B_ROOTS) \
-	    $(addprefix --lef ,$(ECO_LEFS) $(PART_BUILD)/rip_part.lef) --prefix eco_b --tcl $@ --summary $(@D)/cones.txt
+patch-eco-b: $(ECO_B_EDITS)
+
+$(ECO_B_EDITS): $(ECO_B_FLAT) $(CHECK_TOP_NETLIST) $(ECO_B_PATCH) scripts/eco_patch.py scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --new $(ECO_B_FLAT) --base $(CHECK_TOP_NETLIST) --patch $(ECO_B_PATCH) \
+	    $(addprefix --lef ,$(ECO_LEFS) $(PART_BUILD)/rip_part.lef) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --prefix eco_b --tcl $@ --summary $(@D)/patch.txt
 
 # ------------------------------------------------------------------ ECO b: layout
 # The eco_b variant of the top flow, with the base's settings and the frozen
@@ -268,38 +292,37 @@ ECO_B_GDS      = $(ECO_B_TOP_WORK)/rip_top.gds
 
 route-eco-b: $(ECO_B_DEF) $(ECO_B_GDS)
 
-# Without padding, the 2,485 new cells of the first ECO-b layout were
-# legalized around two points, and the router left 2,327 violations, 2,066 of
-# them within 20 um of one of those points (463, 62 um).
-ECO_B_PAD_SITES = 4
+# The new cells start beside the arbiter, whose routing is full. With four
+# sites of padding a side the global route of layout eb6 left an overflow of
+# 3,841 there and the routed nets of the new compare ran 2 to 5 times their
+# placed length. Twelve sites spread the cells over more rows (overflow 410).
+ECO_B_PAD_SITES = 12
 
 # The stage's settings as a file, rewritten only when they change, so that
 # the layout stamp sees them.
 ECO_B_SETTINGS = $(ECO_B_BUILD)/layout_settings.txt
 
+# The routed wires of the first patch's new nets were about twice as long as
+# their placement estimate, and its compare missed setup by 91 ps once routed
+# while the estimate had read +28 ps. The setup repair at placement therefore
+# keeps 100 ps in hand on the new paths.
+ECO_B_PLACE_SETUP_MARGIN = 100
+
 $(ECO_B_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo "ECO_PAD_SITES=$(ECO_B_PAD_SITES)" > $@.new
+	@printf 'ECO_PAD_SITES=%s\nECO_PLACE_SETUP_MARGIN=%s\n' $(ECO_B_PAD_SITES) $(ECO_B_PLACE_SETUP_MARGIN) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The ECO stage writes 6_1_fill.odb, which is kept as 6_1_eco.odb; the repair
 # stage (flow/eco_repair.tcl) then repairs setup and hold on its extracted
-# wires and writes 6_1_fill.odb. The first routed ECO-b layout missed setup by
-# 15.1 ps at u_arbiter/far_ahead[2], whose compare of a request's segment with
-# the newest knot is new logic spread by the padding.
+# wires and writes 6_1_fill.odb, if the setup slack is below 15 ps or hold is
+# missed.
 ECO_B_SETUP_MARGIN = 15.0
-
-# The compare launches from the request registers behind their clock gates,
-# about 100 ps later in the tree than the plain leaf that the new registers
-# u_arbiter/far_ahead[*] joined. Two buffers after that leaf clock those four
-# registers later, as useful skew; the repair stage then checks every path
-# from and to them on the extracted wires.
-ECO_B_SKEW = ECO_SKEW_PINS='u_arbiter/far_ahead*/CLK' ECO_SKEW_STAGES=2 ECO_SKEW_CELL=BUFx4_ASAP7_75t_L
 
 $(ECO_B_RESULTS)/6_1_eco.odb: $(STAMPS)/eco-b-layout.sha
 	rm -f $@ $(ECO_B_RESULTS)/6_1_fill.odb
 	ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/$(ECO_B_SDC) \
-	    ECO_EDITS=$(ECO_B_EDITS) ECO_PREFIX=eco_b ECO_PAD_SITES=$(ECO_B_PAD_SITES) \
+	    ECO_EDITS=$(ECO_B_EDITS) ECO_PREFIX=eco_b ECO_PAD_SITES=$(ECO_B_PAD_SITES) ECO_PLACE_SETUP_MARGIN=$(ECO_B_PLACE_SETUP_MARGIN) \
 	    $(ECO_B_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	mv $(ECO_B_RESULTS)/6_1_fill.odb $@
 	mv $(ECO_B_RESULTS)/6_1_fill.sdc $(ECO_B_RESULTS)/6_1_eco.sdc
@@ -307,7 +330,7 @@ $(ECO_B_RESULTS)/6_1_eco.odb: $(STAMPS)/eco-b-layout.sha
 
 $(ECO_B_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_1_eco.odb flow/eco_repair.tcl build/rip_top/rip_top_final.def
 	rm -f $@
-	ECO_REPAIR_STEM=6_1_eco ECO_BASE_DEF=$(CURDIR)/build/rip_top/rip_top_final.def ECO_SETUP_MARGIN=$(ECO_B_SETUP_MARGIN) $(ECO_B_SKEW) \
+	ECO_REPAIR_STEM=6_1_eco ECO_BASE_DEF=$(CURDIR)/build/rip_top/rip_top_final.def ECO_SETUP_MARGIN=$(ECO_B_SETUP_MARGIN) \
 	    $(ECO_B_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 	@test -s $@
 $(eval $(call stamp,eco-b-layout,$(ECO_B_EDITS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ECO_B_SDC) flow/eco.tcl $(ECO_B_SETTINGS) $(TOP_FLOORPLAN_SCRIPTS)))
@@ -346,12 +369,12 @@ $(ECO_B_NETLIST_FINAL): $(ECO_B_RESULTS)/6_final.gds tools/prove_netlist.tcl
 # ------------------------------------------------------------------ ECO b: sign-off
 ECO_B_FROZEN = signoff/rip_top_eco_b.frozen.toml
 ECO_B_KEEP   = ports,clock_tree,placement,pins,pin_order,outline
-ECO_B_REASON = ECO b replaces the fan-in cones of the registers that the knot-wait rule changes and adds its 14 registers on existing clock leaves, four of them behind two useful-skew buffers; the swept base cells, the new registers and the skew buffers are listed here
+ECO_B_REASON = ECO b rewires the round robin's request terms and the status read bit and adds its 14 registers on existing clock leaves; the base cells that the patch frees and the new registers are listed here
 
 frozen-eco-b: $(ECO_B_RESULTS)/6_1_fill.odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(ECO_B_TOP_WORK)/reports/asap7/rip_top/eco_b/eco_changes.txt \
 	    build/rip_top/rip_top_final.def $(ECO_B_KEEP) $(ECO_B_BUILD)/frozen.toml "$(ECO_B_REASON)" \
-	    --flops $(ECO_B_EDITS) --also 'eco_skew*'
+	    --flops $(ECO_B_EDITS)
 	@cmp $(ECO_B_BUILD)/frozen.toml $(ECO_B_FROZEN) || \
 	    { echo "$(ECO_B_FROZEN) differs from $(ECO_B_BUILD)/frozen.toml, which this layout gives"; exit 1; }
 
@@ -429,22 +452,41 @@ handoff-eco-b: $(HANDOFF_PART) $(HANDOFF_ECO_B_TOP)
 test-eco-cones:
 	python3 tests/eco_cones_test.py
 
+# ------------------------------------------------------------------ netlist patch test
+# A small arbiter case patched at its change points, and broken patch files
+# and netlists that the patch must refuse.
+.PHONY: test-eco-patch
+
+test-eco-patch:
+	python3 tests/eco_patch_test.py
+
 # ------------------------------------------------------------------ flat timing of each revision
-# The flat check of the base, on each revision's routed netlists and
-# parasitics: ECO a is the base top with four ECO-a partitions, ECO b the
-# ECO-b top with four base partitions and its patched constraints.
+# The flat check of the base, on each revision's routed netlists and the
+# sign-off extraction of each: ECO a is the base top with four ECO-a
+# partitions, ECO b the ECO-b top with four base partitions and its patched
+# constraints.
 .PHONY: check-flat-timing-eco-a check-flat-timing-eco-b
+
+$(call SIGNOFF_PARASITICS,rip_top-eco_a)/%.spef: $(TOP_WORK)/rip_top_final.def
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_part-eco_a)/%.spef: $(ECO_A_DEF)
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_top-eco_b)/%.spef: $(ECO_B_DEF)
+	$(SIGNOFF_SPEF_STALE)
 
 check-flat-timing-eco-a: $(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_a \
 	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)' \
-	    FLAT_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_A_RESULTS)/6_final.spef)' \
+	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_a)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_a)/CORNER.spef)' \
 	    FLAT_SDC=constraints/rip_top.sdc
 
 check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SDC)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_b \
 	    FLAT_NETLISTS='$(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST)' \
-	    FLAT_PARASITICS='- $(ECO_B_RESULTS)/6_final.spef $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))' \
+	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_b)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))' \
 	    FLAT_SDC=$(ECO_B_SDC)
 
 include tools/prove_eco.mk
+include eco/checks.mk

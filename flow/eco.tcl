@@ -302,7 +302,15 @@ estimate_parasitics -placement
 report_changed "changed endpoints before the repair"
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup
+
+# Placement parasitics can read the new nets short where the router must
+# detour, so ECO_PLACE_SETUP_MARGIN (ps) asks the setup repair for that much
+# in hand.
+set setup_args {}
+if {[env_var_exists_and_non_empty ECO_PLACE_SETUP_MARGIN]} {
+    set setup_args [list -setup_margin $::env(ECO_PLACE_SETUP_MARGIN)]
+}
+repair_timing -setup {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 report_changed "changed endpoints after the repair"
@@ -384,6 +392,14 @@ foreach net [$block getNets] {
 puts "eco: wires of [llength $rerouted] nets taken off"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ECO_JUDGE stops here, with the changed endpoints timed on the global route.
+if {[env_var_exists_and_non_empty ECO_JUDGE]} {
+    estimate_parasitics -global_routing
+    report_changed "changed endpoints on the global route"
+    report_worst_slack -max
+    exit
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {

@@ -162,6 +162,9 @@ if {$setup >= $setup_margin && $hold >= 0} {
         }
         report_checks -path_delay max -scenes slow -to $pins -format end
     }
+    # The fill leaves no site free, so the fillers go before the repair, or
+    # every buffer and larger cell that it tries is taken back.
+    remove_fillers
     set cells_before [llength [$block getInsts]]
     if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -175,7 +178,6 @@ if {$setup >= $setup_margin && $hold >= 0} {
     }
 
     # Placement of the repair's cells, every other cell locked.
-    remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen [$inst getName]]} {

@@ -220,7 +220,7 @@ class Netlist:
                 pins[pin] = net
                 if lef_pins.get(pin) == "OUTPUT":
                     if net in self.driver:
-                        raise EcoError(f"{self.path}: net {net} has two drivers")
+                        raise EcoError(f"{self.path}: net {net} has two drivers: {self.driver[net]} and {name}/{pin}")
                     self.driver[net] = ("cell", name, pin)
                 else:
                     self.loads[net].append(("cell", name, pin))

@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# patch.txt   Change points of ECO b in the frozen top
+# ------------------------------------------------------------------------------
+
+# Round robin and issue
+# Every functional load of a pend_ready register reads eligible instead, that
+# is pend_ready & ~far_ahead. The register's output is inverted, so its loads
+# take ~pend_ready | far_ahead. The scan chain keeps the register's output.
+rewire u_arbiter/pend_ready[0] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[0] B=u_arbiter/far_ahead[0]
+rewire u_arbiter/pend_ready[1] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[1] B=u_arbiter/far_ahead[1]
+rewire u_arbiter/pend_ready[2] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[2] B=u_arbiter/far_ahead[2]
+rewire u_arbiter/pend_ready[3] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[3] B=u_arbiter/far_ahead[3]
+
+# Clock leaves
+# The wait check compares the same request segment as the past_newest check,
+# so each far_ahead register joins the leaf of its sensor's past_newest.
+clock u_arbiter/far_ahead[0] u_arbiter/past_newest[0]
+clock u_arbiter/far_ahead[1] u_arbiter/past_newest[1]
+clock u_arbiter/far_ahead[2] u_arbiter/past_newest[2]
+clock u_arbiter/far_ahead[3] u_arbiter/past_newest[3]
+
+# Test ports
+# The scan chains exist in the layout alone, so their outputs are not compared.
+keep scan_out*
+
+# Status read
+# Bit 3 of the FLAGS read is the new KNOT_WAIT flag, so the ring's read data
+# register takes a new input at that bit.
+change u_ring_node/u_bridge/core_read_data[3] D

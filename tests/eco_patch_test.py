@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# eco_patch_test.py   Netlist patch on a small case and broken inputs
+# ------------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASE = os.path.join(HERE, "cases", "eco_patch")
+SCRIPT = os.path.join(HERE, "..", "scripts", "eco_patch.py")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R")]
+LIBERTY = [os.path.join(PLATFORM, "lib", "NLDM", f"asap7sc7p5t_{group}_{vt}_TT_nldm_{stamp}")
+           for vt in ("LVT", "RVT")
+           for group, stamp in (("SIMPLE", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("SEQ", "220123.lib"))]
+
+FIRST_REWIRE = ("rewire u_arbiter/pend[0] QN OR2x2_ASAP7_75t_R "
+                "A=~u_arbiter/pend[0] B=u_arbiter/stop[0]\n")
+
+
+def read(name):
+    with open(os.path.join(CASE, name)) as handle:
+        return handle.read()
+
+
+class NetlistPatch(unittest.TestCase):
+    def edit(self, name, old, new):
+        text = read(name)
+        self.assertIn(old, text)
+        return text.replace(old, new)
+
+    def run_patch(self, new=None, base=None, patch=None):
+        with tempfile.TemporaryDirectory(prefix="eco_patch_") as folder:
+            paths = {}
+            for name, text in (("new.v", new), ("base.v", base), ("patch.txt", patch)):
+                paths[name] = os.path.join(folder, name)
+                with open(paths[name], "w") as handle:
+                    handle.write(read(name) if text is None else text)
+            tcl = os.path.join(folder, "edits.tcl")
+            command = [sys.executable, SCRIPT, "--new", paths["new.v"], "--base", paths["base.v"],
+                       "--patch", paths["patch.txt"], "--prefix", "eco_t", "--tcl", tcl]
+            command += [word for path in LEFS for word in ("--lef", path)]
+            command += [word for path in LIBERTY for word in ("--liberty", path)]
+            result = subprocess.run(command, capture_output=True, text=True)
+            edits = ""
+            if os.path.exists(tcl):
+                with open(tcl) as handle:
+                    edits = handle.read()
+        return result, edits
+
+    # ------------------------------------------------------------------ good case
+    def test_patch_passes(self):
+        result, edits = self.run_patch()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("rewired nets      2", result.stdout)
+        self.assertIn("rewired loads     4", result.stdout)
+        self.assertIn("new registers     2", result.stdout)
+        self.assertIn("endpoints changed 1", result.stdout)
+        self.assertIn("8192 new patterns, 0 endpoints differ", result.stdout)
+        self.assertIn("changed cell u_ring/read_data[3]$_DFF_P_ D", result.stdout)
+        self.assertIn("eco_flop {u_arbiter/stop\\[0\\]$_DFF_P_} SDFHx1_ASAP7_75t_L {u_arbiter/pend[0]$_DFF_P_}",
+                      edits)
+
+        # Both loads of one register output must read the same rewire gate.
+        roots = {}
+        for line in edits.splitlines():
+            if line.startswith("eco_root "):
+                proc, instance, pin, net = line.split()
+                roots[instance, pin] = net
+        self.assertEqual(roots["{u_arbiter/_12_}", "A"], roots["{u_arbiter/_17_}", "A"])
+        self.assertEqual(roots["{u_arbiter/_13_}", "A"], roots["{u_arbiter/_15_}", "A"])
+        self.assertNotEqual(roots["{u_arbiter/_12_}", "A"], roots["{u_arbiter/_13_}", "A"])
+        self.assertIn(("{u_ring/read_data[3]$_DFF_P_}", "D"), roots)
+        self.assertNotIn("SI", [pin for instance, pin in roots])
+
+    # ------------------------------------------------------------------ broken inputs
+    def test_rewire_missing(self):
+        result, _ = self.run_patch(patch=self.edit("patch.txt", FIRST_REWIRE, ""))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("endpoints changed beyond the patch file: "
+                      "u_arbiter/grant[0] D, u_arbiter/grant[1] D, u_arbiter/last D (3)", result.stderr)
+
+    def test_declared_change_unchanged(self):
+        patch = read("patch.txt") + "change u_arbiter/pend[1] D\n"
+        result, _ = self.run_patch(patch=patch)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("beyond the patch file: none (0); declared but unchanged: u_arbiter/pend[1] D",
+                      result.stderr)
+
+    def test_rewire_wrong_gate(self):
+        patch = self.edit("patch.txt", FIRST_REWIRE, FIRST_REWIRE.replace("OR2x2", "AND2x2"))
+        result, _ = self.run_patch(patch=patch)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("endpoints changed beyond the patch file: u_arbiter/grant[0] D", result.stderr)
+
+    def test_clock_line_of_old_register(self):
+        patch = self.edit("patch.txt", "clock u_arbiter/stop[1] ", "clock u_arbiter/last ")
+        result, _ = self.run_patch(patch=patch)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("clock lines name registers that are not new: u_arbiter/last", result.stderr)
+
+    def test_cell_without_function(self):
+        base = self.edit("base.v",
+                         "OR2x2_ASAP7_75t_L \\u_arbiter/_15_  (.A(pend1_n),\n    .B(last),",
+                         "OA21x2_ASAP7_75t_L \\u_arbiter/_15_  (.A1(pend1_n),\n    .A2(last),\n    .B(1'b1),")
+        result, _ = self.run_patch(base=base)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no Liberty function for OA21x2_ASAP7_75t_L (u_arbiter/_15_)", result.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
