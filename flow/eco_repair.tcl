@@ -141,27 +141,6 @@ if {$setup >= $setup_margin && $hold >= 0} {
 
     global_route -start_incremental
 
-    # Useful skew: ECO_SKEW_PINS names clock pins of new registers whose data
-    # arrives from a later branch of the tree than their own leaf. Each pin
-    # set gets ECO_SKEW_STAGES buffers of ECO_SKEW_CELL after its leaf.
-    if {[env_var_exists_and_non_empty ECO_SKEW_PINS]} {
-        foreach object $held {
-            $object setDoNotTouch 0
-        }
-        set pins [get_pins $::env(ECO_SKEW_PINS)]
-        if {[llength $pins] == 0} {
-            error "eco_repair: ECO_SKEW_PINS matches no pin"
-        }
-        for {set stage 0} {$stage < $::env(ECO_SKEW_STAGES)} {incr stage} {
-            insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $pins \
-                -buffer_name eco_skew_$stage -net_name eco_skew_clk_$stage
-        }
-        puts "eco_repair: [llength $pins] clock pins behind $::env(ECO_SKEW_STAGES) x $::env(ECO_SKEW_CELL)"
-        foreach object $held {
-            $object setDoNotTouch 1
-        }
-        report_checks -path_delay max -scenes slow -to $pins -format end
-    }
     # The fill leaves no site free, so the fillers go before the repair, or
     # every buffer and larger cell that it tries is taken back.
     remove_fillers
