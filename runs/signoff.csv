@@ -76,11 +76,11 @@ rip_top-eco_b,core_area_um2,132597
 rip_top-eco_b,die_area_um2,135000
 rip_top-eco_b,excepted_endpoints,1368
 rip_top-eco_b,exceptions,11
-rip_top-eco_b,hold_slack_ns,0.003613
+rip_top-eco_b,hold_slack_ns,0.006996
 rip_top-eco_b,max_delays_ns,10.938
 rip_top-eco_b,period_ns,0.938
-rip_top-eco_b,power_mw,225.308
-rip_top-eco_b,setup_slack_ns,0.019803
+rip_top-eco_b,power_mw,225.201
+rip_top-eco_b,setup_slack_ns,0.033085
 rip_top-eco_b,synth_cells,25200
 rip_top-eco_b,timed_endpoints,27596
-rip_top-eco_b,wire_length_um,547992
+rip_top-eco_b,wire_length_um,543275
