@@ -279,9 +279,10 @@ stops taking points once its FIFO is full and resumes when the covering knot is
 stored, while the other partitions are still served. The wait is avoided when
 the newest knot lies no more than one knot interval before the timestamps of
 the groups. A waiting request keeps its reference pose in use, so a
-``REF_COMMIT`` to that pose is held, and node 2 answers retry, until the
-covering knot is stored (Narew-RIP Interface Specification, section 10.3). This
-follows from the RTL and is not covered by a testbench run.
+``REF_COMMIT`` to that pose is accepted and then held, and node 2 answers retry
+to every later frame, until the covering knot is stored and the request issues
+(Narew-RIP Interface Specification, sections 9.2 and 10.3). The ECO-b
+testbench covers this in its commit-wait case.
 
 ------------------------
 8  Restrictions

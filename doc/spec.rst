@@ -892,8 +892,8 @@ be added. The figures are entered below.
 Figure                          Limit             Value
 ==============================  ================  ================
 Merge-loop slack, base          100 ps or more    153.6 ps (p6)
-Moved cells, ECO a              2 % or less       to be measured
-Moved cells, ECO b              2 % or less       to be measured
+Moved cells, ECO a              2 % or less       0 of 32,821 (m3)
+Moved cells, ECO b              2 % or less       0 of 38,868 (eb8)
 ==============================  ================  ================
 
 12.2  ECO a (partition)

@@ -46,6 +46,12 @@ eb4     rip_top     ECO b, repair and skew         +1.2       0          +4.3   
 tsb1    rip_top     ECO b top, sign-off, release   +19.8      0          +3.6       n/a       0      n/a          30e4d8a
 m3      all five    make signoff, release, PASS    +19.8[11]  0          +3.6[11]   n/a       0      n/a          2e9986e
 fm3     rip_top     flat timing, ECO b, on m3      +1.2       0          +4.3       n/a       n/a    n/a          b70076c
+eb5     rip_top     ECO b patch, padding 4         -90.6      n/a        +10.2      n/a       0      n/a          5da2ca9 [12]
+eb6     rip_top     ECO b, 120 ps at placement     -82.0      n/a        +10.2      3,841     0      n/a          5da2ca9 [12]
+eb6r    rip_top     eb6, repair without fill       +0.8       0          +10.2      3,841     0      n/a          5da2ca9 [12]
+eb7     rip_top     eb6, repair with 40 ps         -19.9      n/a        +10.2      3,841     0      n/a          5da2ca9 [12]
+eb8     rip_top     ECO b, padding 12, 100 ps      +17.0      0          +10.2      410       0      n/a          5da2ca9
+tsb2    rip_top     ECO b top, sign-off, release   +33.1      0          +7.0       n/a       0      n/a          5da2ca9
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -60,6 +66,8 @@ of the top; the partition passed, the top failed only its record, and every
 own check passed. [9] Partition figures; the top's equal those of ts4.
 [10] With the padding set in the working tree. [11] The lowest of the five
 level and revision runs, that of the ECO-b top; each is in its record.
+[12] Settings of the working tree before that commit, which holds those of
+eb8; the flow's own timing on its extraction (``runs/eco_b.rst``).
 
 2  Records
 ==========
@@ -77,7 +85,7 @@ level and revision runs, that of the ECO-b top; each is in its record.
 * ``make_signoff_m2.rst``: make signoff from a clean checkout with the release bars, both levels PASS.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
-* ``eco_b.rst``: ECO b on the frozen top.
+* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2) and the superseded cone copy (eb1 to eb4).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.0 with their checksums.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.

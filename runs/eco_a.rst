@@ -30,6 +30,13 @@ The router ended with no violation. The flow's final report reads setup
 No spare cell was used; the change needs 324 gates, against the 22 of the
 spare group.
 
+The cone copy of ECO a is the method that ECO b first used, but its roots are
+only the 128 registers whose next state the rule changes, since the change
+adds no register and no other register reads a new one. The copy therefore
+replaces just the merge's compare in front of those registers: 326 cells
+added for 228 removed, a net gain of 98 cells for the wider compare. It is at
+the size of its change, and the released layout stays as it is.
+
 Run sa1: the partition of revision ECO a
 ========================================
 

@@ -1,114 +1,194 @@
-===============================================
-ECO b: layouts eb1 to eb4, runs tsb1 and proofs
-===============================================
+=========================================================
+ECO b: the patch at the change points, layouts eb5 to eb8
+=========================================================
 
 ECO b (Narew-RIP Specification, section 12.3) changes the arbiter and the
 status register of the top. Its RTL and testbench changes are the patches in
 ``eco/b/``; the layout is a script on the frozen top (netlist freeze record).
+Layouts eb1 to eb4 (release 1.0) copied whole fan-in cones and gave four new
+registers useful skew behind two buffers after their leaf. They are
+superseded by eb8 and recorded in section 5.
 
-The change
+1  The change and its size
+==========================
+
+The patched RTL changes one thing in the round robin: it reads
+``eligible = pend_ready & ~far_ahead`` where the base read ``pend_ready``, in
+the grant and in ``req_valid``. It adds the compare that loads ``far_ahead``,
+the fraction bit of each pending request, the wait registers and the sticky
+flag, and bit 3 of the FLAGS read. Every other register keeps its function.
+
+``make synth-eco-b-logic`` synthesizes that new logic alone
+(``eco/b/new_logic.sv``, cut at the base signals that it reads) with the
+base's script: 528 cells, of them 14 registers.
+
+2  The patch
+============
+
+``make patch-eco-b`` runs ``scripts/eco_patch.py`` on the netlist of the
+patched RTL (synthesized with the base's script) and on the netlist written
+from the frozen top. The change points come from the RTL diff and stand in
+``eco/b/patch.txt``:
+
+* every functional load of a ``pend_ready`` register's inverted output (10
+  pins on four nets; the scan inputs keep the register's output) is moved to
+  a new OR2 of that output and ``far_ahead``, which is ``~eligible``;
+* bit 3 of the ring bridge's read-data register takes a new input;
+* each ``far_ahead`` register joins the clock leaf of the ``past_newest``
+  register of its sensor, since both compare the same request segment, and
+  the other new registers join the leaf of a register of their own clock
+  (the fraction bits the gated leaf of their request registers).
+
+The script simulates both netlists with the cells' Liberty functions on
+4,096 random patterns of every register, port and macro output. With the
+rewires in place, 7,866 endpoints were compared and only the declared one
+differed. It then copies the cells of the new netlist that compute the new
+registers' inputs and the changed bit, and reads a base net wherever one
+carries the same function (527 base nets). A last simulation on 8,192 fresh
+patterns compares the patched base with the new netlist at every endpoint: 0
+differ. On a patch file without one of the four rewires it stops with
+"endpoints changed beyond the patch file" and lists the 24 request registers
+of the spline unit that the rewire feeds; ``make test-eco-patch`` runs that
+and five other broken inputs on a small case.
+
+::
+
+   rewired nets       4
+   rewired loads      10
+   new registers      14
+   endpoints compared 7866
+   endpoints changed  1    u_ring_node/u_bridge/core_read_data[3] D
+   copied cells       664
+   base nets read     527
+   check              8192 new patterns, 0 endpoints differ
+
+The patch adds 678 cells: 664 copied, the four OR2 gates and the 14
+registers as scan flops, each on the clock net and scan enable of its leaf's
+register and next in that register's chain. The sweep then removes the 11
+base cells of the old bit-3 read logic, which no load reads any more.
+
+3  Layouts
 ==========
 
-``make synth-eco-b`` synthesizes the patched top with the base's script, the
-partitions kept as boxes. The cone copy (``make cones-eco-b``) finds 14 new
-registers (``far_ahead[3:0]``, ``g_pending[*].fraction_value``,
-``waiting[3:0]``, ``knot_wait_set`` and ``status_flags[3]``) and 328
-registers that read them through logic: the round-robin pointer, the
-request registers of the spline unit and the knot store's read control,
-since the choice of request now depends on the new registers. It copies their
-fan-in cones, 2,303 gates:
+The ECO stage (``flow/eco.tcl``) places the new cells at the mean of their
+neighbours with padding, repairs setup and hold on the new cells with every
+other cell held, routes the changed nets and fills. The repair stage
+(``flow/eco_repair.tcl``) repairs on the extracted wires if the setup slack
+is below 15 ps. The figures below are the flow's own reports at SS, on the
+flow's extraction, which reads about 18 ps worse than sign-off on these paths
+(``runs/correlation.rst``).
+
+====  =================================================  ===========  ================  =========
+Run   Change                                             GR overflow  Setup after       Added
+                                                                      routing (ps)      cells
+====  =================================================  ===========  ================  =========
+eb5   patch, four sites of padding, no margin            not kept     -90.6             1,089
+eb6   setup repair at placement keeps 120 ps in hand     3,841        -82.0             1,372
+eb6r  eb6 and the repair stage with the fill removed     3,841        +0.8              1,617
+eb7   eb6, repair stage with 40 ps in hand               3,841        -19.9             1,672
+eb8   twelve sites of padding, 100 ps in hand            410          +17.0             1,388
+====  =================================================  ===========  ================  =========
+
+eb5 missed setup by 90.6 ps at ``u_arbiter/far_ahead[0]``, where the
+placement estimate had read +28 ps. The path itself was short (the launch
+register, an inverter and three full adders into the compare), but its nets
+ran two to five times their placed length: an inverter drove 67 um of wire
+for a net of 31 um, because the arbiter's routing was full and the new nets
+went round it. eb6 kept 120 ps in hand at the placement repair and was no
+better once routed. The repair stage of eb5 and eb6 changed nothing, since
+every buffer or larger cell that it tried found no free site in the fill and
+was taken back; it now removes the fill first (eb6r, +0.8 ps). Trials of the
+ECO stage alone, judged at the global route (``ECO_JUDGE``), then set the
+padding: eight sites left an overflow of 1,525 and the compare 74 ps short on
+the global route's wires, twelve sites 369 to 410, sixteen sites 312 with no
+gain in slack. Layout eb8 (twelve sites, 100 ps in hand at placement) met
+setup by 17.0 ps in the flow's view, and the repair stage had nothing to do.
+Its worst new paths end at ``g_pending[3].fraction_value`` (+17.0 ps); the
+next is the base's own port path into ``u_part3/im_tready`` (+20.8 ps).
+
+The ECO stage printed for eb8:
 
 ::
 
-   roots            332
-   new registers    14
-   readers of new   328
-   cone cells       2303
+   eco: eco_b, 678 cells and 778 nets added, 25 pins reconnected
+   eco: 11 cells swept
+   eco: 678 new cells padded by 12 sites a side
+   eco: repair added 710 cells
+   eco: eco_b, cells added 1388, removed 11, resized 0, moved 0 of 38868 (0.00%)
 
-Each new register is a scan flop on the clock net and scan enable of an
-existing register of the same clock, and follows it in its scan chain. No
-spare cell was used; the 22 gates of the spare group near the arbiter do not
-cover a change of this size. A probe that let the copy read a gate of the
-database wherever one of equal function and inputs existed cut the copy by
-only 14 % (1,978 gates) and was not kept.
+The 710 cells of the repair are buffers on the new nets. The copied netlist
+carries none, so the design repair alone found 111 slew and 4 capacitance
+violations and put 150 buffers on 143 nets. The added cells are 2.6 times the new
+logic's 528. The margin at placement that the routed compare needed costs
+most of that; eb5, with no margin, added 1,089 and missed setup by 91 ps.
 
-Layouts
-=======
+4  Sign-off and checks of eb8
+=============================
 
-====  ===========================================  ===========  ==================  ===========
-Run   Change to the stage                          Violations   Setup / hold (ps)   Commit
-====  ===========================================  ===========  ==================  ===========
-eb1   as ECO a: new cells at their neighbours'     2,327        not judged          2e78675
-      mean place, no padding
-eb2   two sites of padding a side on new cells     988          not judged          working tree
-eb3   four sites of padding a side                 0            -15.1 / +10.2       52b6dc1
-eb4   repair stage and useful skew                 0            +1.15 / +4.34       30e4d8a
-====  ===========================================  ===========  ==================  ===========
-
-eb1 left 2,066 of its 2,327 router violations within 20 um of one point
-(463, 62 um), where many new cells joined only by nets of more than 24 pins
-had been started and legalized among the arbiter's dense select logic. The
-padding spread them over more rows. eb3 then missed setup at
-``u_arbiter/far_ahead[2]``: the compare of a request's segment with the
-newest knot launches from the request registers behind their clock gates,
-about 100 ps later in the tree than the plain leaf that the new register
-joined. The repair stage (``flow/eco_repair.tcl``) put two BUFx4 after that
-leaf for the four ``far_ahead`` registers, repaired the new cells on the
-extracted wires with every frozen cell held, and routed the changed nets
-again: the flow's final report then read setup +1.15 ps at SS (worst path
-the base's ``past_newest[2]``) and hold +4.34 ps at FF, with no router
-violation.
-
-The sign-off command's power check then refused eb4 ("the parasitics do not
-fit the layout"): the new registers were created with unescaped brackets in
-their names, while the base's registers hold them escaped, so the DEF and the
-extracted parasitics named them differently. The cone copy now writes the
-names as the database holds them, and layout eb4 was rebuilt so (commit
-30e4d8a), with the same slack and the same cell counts.
-
-The figures
-===========
-
-The ECO stage printed (eb3 and eb4 alike):
-
-::
-
-   eco: base, 38868 standard cells and 41567 signal nets
-   eco: eco_b, cells added 2707, removed 1153, resized 0, moved 0 of 38868 (0.00%)
-
-The sign-off command's ``frozen`` check (a ``--only`` run on eb4) read
-``cells_added=2709 cells_removed=1153 cells_resized=0 cells_moved=0
-nets_rerouted=7123``; the two added cells beyond the stage's are the skew
-buffers. The moved-cell share is 0 %, of the 38,868 standard cells of the
-frozen layout and of the 24,762 synthesized cells; the bound is 2 %.
-
-Proofs
-======
-
-``make prove-eco-b`` proves the routed netlist of eb4 against the patched RTL,
-with the partitions as boxes and ``scan_en`` held at 0: EQUIVALENT (exit 0),
-38 s. The same target given the base RTL and the base's synthesis stages
-ended INCONCLUSIVE (exit 2, budget used up at 728 s), not EQUIVALENT. Before
-``tools/prove.sh`` gave the prover the box definitions with the stages, the
-proof of the routed top ended INCONCLUSIVE for the base top too.
-
-``make check-scan-eco-b`` shifted every chain of the ECO-b top with the frozen
-partitions: 27,124 scan flops, all on chains, SCAN PASS.
-
-Run tsb1
-========
-
-``signoff run signoff/rip_top_eco_b.toml --release`` on the files of commit
-30e4d8a, after a ``--record`` run of the figure checks, ended in
+``signoff run signoff/rip_top_eco_b.toml --release`` on layout eb8 (run
+tsb2, on the build of run m3 with the files of commit 5da2ca9) ended in
 
 ::
 
    SIGNOFF PASS rip_top-eco_b: 31 passed; not applicable: antenna, rebuilt, faults
 
-with setup +19.8 ps at SS, hold +3.6 ps at FF, power 225.3 mW (estimate), IR
-drop 1.10 %, clock latency 732.4 ps, register skew 82.9 ps, port skew 14.8 ps,
-mutants 96.7 %, and no router or DRC violation. The frozen check read
-``cells_added=2709 cells_removed=1153 cells_resized=0 cells_moved=0
-nets_rerouted=7123``, with the 14 new registers and the two skew buffers
-excepted for the clock tree. The equiv and rtl checks against the patched
-synthesis and RTL passed, with ``scan_en`` held at 0.
+with these figures from its report:
+
+::
+
+   setup_slack_ns=0.033085 hold_slack_ns=0.006996 power_mw=225.2 ir_drop_pct=1.098
+   cells_added=1388 cells_removed=11 cells_resized=0 cells_moved=0 nets_rerouted=2393
+   clock_latency_ns=0.7309 clock_skew_ns=0.0838 port_skew_ns=0.0146 mutants_percent=96.7
+
+The ``frozen`` check noted "clock_tree: frozen.except allows 14 changes" and
+"placement: frozen.except allows 11 changes". The 14 are the new registers,
+which join existing leaves, and the 11 are the removed base cells; no clock
+buffer, clock gate or clock net is excepted. The moved-cell share is 0 of
+38,868. The bench ran the twelve runs of the patched run list, the knot-wait
+and commit-wait cases in one of them. The ``equiv`` and ``rtl`` checks
+against the patched synthesis and RTL passed with ``scan_en`` held at 0.
+
+The table below sets eb8 against the base and against eb4, the ECO-b layout
+of release 1.0. Flat figures come from ``make check-flat-timing-eco-b`` on the
+sign-off extraction (``runs/correlation.rst``), with the partitions' own
+layouts.
+
+==============================  ==============  ==============  ==============
+Figure                          Base            eb4 (1.0)       eb8
+==============================  ==============  ==============  ==============
+Setup at SS, sign-off (views)   +31.5 ps        +19.8 ps        +33.1 ps
+Hold at FF, sign-off            +6.6 ps         +3.6 ps         +7.0 ps
+Setup at SS, flat               +24.9 ps        +19.75 ps       +23.3 ps
+Hold at FF, flat                +5.8 ps         +3.6 ps         +5.8 ps
+Cells added, removed            n/a             2,709, 1,153    1,388, 11
+Nets rerouted                   n/a             7,123           2,393
+``[frozen]`` except list        n/a             1,170 names     25 names
+Clock cells changed             n/a             2 buffers       none
+==============================  ==============  ==============  ==============
+
+The flat worst of eb8 is the base's port path from ``kn_tdata[3]`` into
+``u_knot_ingress`` (+23.3 ps, +24.9 ps on the base), and no path that the
+patch adds or rewires is among the five worst of the clock (all +27.5 ps or
+better). In the sign-off command's timing with the partitions' views, the
+new path from ``u_regs/knot_shift[2]`` to ``g_pending[3].fraction_value`` is
+the top's worst at +33.1 ps, 2.1 ps under the base's port path into
+``u_part3`` and above the base top's +31.5 ps.
+
+``make prove-eco-b`` proves the routed netlist of eb8 against the patched RTL,
+with the partitions as boxes and ``scan_en`` held at 0: EQUIVALENT (exit 0),
+37.5 s.
+
+5  Superseded layouts eb1 to eb4
+================================
+
+Layouts eb1 to eb4 copied the whole fan-in cone of every register that reads
+a new one: 2,303 gates for 332 roots. eb3 missed setup by 15.1 ps at
+``far_ahead[2]``, whose register had joined a plain leaf about 100 ps earlier
+in the tree than the gated leaf of the request registers that launch into
+it. eb4 put two BUFx4 after that leaf for the four ``far_ahead`` registers,
+as useful skew, and met setup by 19.8 ps in sign-off. The sign-off command's
+``frozen`` check read 2,709 cells added, 1,153 removed and 7,123 nets
+rerouted, with the two buffers excepted from the clock-tree keep. Release 1.0
+(commit 2e9986e) ships eb4. The skew buffers changed the frozen clock tree,
+and the copy was ten times the change, so eb5 onwards patch at the change
+points and keep the tree.
