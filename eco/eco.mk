@@ -345,6 +345,18 @@ $(ECO_B_DEF): $(ECO_B_RESULTS)/6_final.gds
 $(ECO_B_GDS): $(ECO_B_RESULTS)/6_final.gds
 	cp $< $@
 
+# ------------------------------------------------------------------ ECO b: picture
+# The centre of the top between the knot SRAMs, with the cells that the ECO
+# added in red and those it removed in blue.
+ECO_B_IMAGE = $(ECO_B_TOP_WORK)/rip_top_eco_b.png
+
+.PHONY: image-eco-b
+
+image-eco-b: $(ECO_B_IMAGE)
+
+$(ECO_B_IMAGE): $(ECO_B_DEF) build/rip_top/rip_top_final.def flow/eco_image.py
+	python3 flow/eco_image.py build/rip_top/rip_top_final.def $(ECO_B_DEF) 400,100,540,150 $@ $(CHECK_CELL_LEFS)
+
 # ------------------------------------------------------------------ ECO b: views and netlist
 ECO_B_VIEWS         = $(ECO_B_TOP_WORK)/rip_top.lef $(foreach corner,slow fast typical,$(ECO_B_TOP_WORK)/rip_top_$(corner).lib)
 ECO_B_NETLIST_FINAL = $(ECO_B_TOP_WORK)/rip_top_final.v
