@@ -52,6 +52,7 @@ eb6r    rip_top     eb6, repair without fill       +0.8       0          +10.2  
 eb7     rip_top     eb6, repair with 40 ps         -19.9      n/a        +10.2      3,841     0      n/a          5da2ca9 [12]
 eb8     rip_top     ECO b, padding 12, 100 ps      +17.0      0          +10.2      410       0      n/a          5da2ca9
 tsb2    rip_top     ECO b top, sign-off, release   +33.1      0          +7.0       n/a       0      n/a          5da2ca9
+m4      all five    make signoff, release, PASS    +27.5[13]  0          +4.0[13]   n/a       0      n/a          5da2ca9
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -68,6 +69,8 @@ own check passed. [9] Partition figures; the top's equal those of ts4.
 level and revision runs, that of the ECO-b top; each is in its record.
 [12] Settings of the working tree before that commit, which holds those of
 eb8; the flow's own timing on its extraction (``runs/eco_b.rst``).
+[13] The lowest of the five level and revision runs, that of the partition;
+the ECO-b top reads +33.1 ps and +7.0 ps.
 
 2  Records
 ==========
@@ -87,7 +90,8 @@ eb8; the flow's own timing on its extraction (``runs/eco_b.rst``).
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
 * ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2) and the superseded cone copy (eb1 to eb4).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
-* ``handoff.rst``: the hand-off files of release 1.0 with their checksums.
+* ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
+* ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
 
 3  Release 1.0
@@ -112,3 +116,26 @@ the times above include each revision's build. Runs m2, sa1, tsa1 and tsb1
 gave the same verdicts and figures earlier, one level or revision at a time.
 The commits after 2e9986e add the flat timing of the ECO revisions, tighten
 the flat check and record the runs; they change no input of a layout.
+
+4  Release 1.1
+==============
+
+Release 1.1 is tagged ``v1.1`` on commit 5da2ca9, the commit that run m4
+used. Its sign-off runs, each with the release bars, were all made by ``make
+signoff`` in that one run, from a clean checkout with an empty build folder:
+
+=========================  =====  ===============  ==========================================
+Level and revision         Run    Files of commit  Verdict
+=========================  =====  ===============  ==========================================
+``rip_part``, base         m4     5da2ca9          SIGNOFF PASS, 29 checks, 1,990 s
+``rip_top``, base          m4     5da2ca9          SIGNOFF PASS, 30 checks, 2,682 s
+``rip_part``, ECO a        m4     5da2ca9          SIGNOFF PASS, 30 checks, 1,152 s
+``rip_top``, ECO a         m4     5da2ca9          SIGNOFF PASS, 31 checks, 2,426 s
+``rip_top``, ECO b         m4     5da2ca9          SIGNOFF PASS, 31 checks, 2,311 s
+=========================  =====  ===============  ==========================================
+
+The whole run, with the 19 own checks and proofs, took 3 h 26 min. It changes
+only the ECO-b top against release 1.0; the base and ECO-a layouts are the
+same files. Run tsb2 gave the ECO-b verdict and figures earlier on the m3
+build. Release 1.0 (section 3) stays buildable from its commit.
+

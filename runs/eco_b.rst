@@ -178,6 +178,18 @@ the top's worst at +33.1 ps, 2.1 ps under the base's port path into
 with the partitions as boxes and ``scan_en`` held at 0: EQUIVALENT (exit 0),
 37.5 s.
 
+Run m4 (``runs/make_signoff_m4.rst``) rebuilt the ECO-b top from a clean
+checkout of commit 5da2ca9 with the same DEF as eb8 and the same sign-off
+figures. The picture below (``make image-eco-b``, written by
+``flow/eco_image.py`` from the two DEFs of run m4) shows the centre of the top
+between the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the
+1,330 added cells that lie there in red, the removed ones in blue and the
+frozen cells in grey.
+
+.. image:: rip_top_eco_b.png
+   :width: 700
+   :alt: added ECO-b cells in red, spread over the arbiter between the knot SRAMs
+
 5  Superseded layouts eb1 to eb4
 ================================
 

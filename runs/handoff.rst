@@ -1,9 +1,9 @@
 ==========================================
-Hand-off files of release 1.0 (run m3)
+Hand-off files of release 1.1 (run m4)
 ==========================================
 
-``make handoff`` was run on run m3's build (clean clone, release bars) at
-commit b70076c, whose hand-off rules are those of 2e9986e. It writes
+``make handoff`` was run on run m4's build (clean clone of commit 5da2ca9,
+release bars), in that clone. It writes
 ``build/handoff/REVISION/LEVEL/`` for the three revisions and both levels,
 ten files each, and ``build/handoff/SHA256SUMS`` over all 60:
 
@@ -34,7 +34,7 @@ edited):
 
 ::
 
-   bdd0e6e6fd304a5b38fc871411ad8efa1442c7adc8b8fac0039dab5edf0ef8af  ./base/rip_part/rip_part.gds
+   caa3b8308fe4bc7241f65daac8d3478216598270cc0d7904f025585e6290db56  ./base/rip_part/rip_part.gds
    8926984ee15a00f5e08bf724e929d825690d866a6aca8871b2b4412fd9db0288  ./base/rip_part/rip_part.lef
    7b09ad86027988685c4920c9ed2f5fa30267f59f9f9e64151a93f87acde4d67f  ./base/rip_part/rip_part.pins
    eaeaae470058602754c93e0ee64c910b7ba440bdf989acbe79dae2d018e1c3cf  ./base/rip_part/rip_part.spef
@@ -44,7 +44,7 @@ edited):
    5df985bb5be6d003051564f41b8d13a12a18cfec4ccd6c41c63e1e7cf63ef27e  ./base/rip_part/rip_part_shift.sdc
    eefc544cd2035d862bb0cf6c074af3491f26fa37386b871d8bd08f88dccb47be  ./base/rip_part/rip_part_slow.lib
    93764bc7ba01e251129b2b97a8d63837199d0308b8fce5907577614238520e9f  ./base/rip_part/rip_part_typical.lib
-   e64df5974b4e5df16a411a7632f3460e2465668518fb30a370cf481e8955e709  ./base/rip_top/rip_top.gds
+   450a79130fea70726d0a223680adfde630ff42c2c7f44ec89baa7f95562a78e3  ./base/rip_top/rip_top.gds
    b88d2c04dbc3e18926d34a4dd18429532e8ed7684387c19ab88eca5a98ccf27f  ./base/rip_top/rip_top.lef
    c80d5aaf1ef5878e6d6cae6ecca42f5f35ddc820d5e4f269c74aea7aadd6d171  ./base/rip_top/rip_top.pins
    ce007a4a7e0bf69b955b85b327315e7b76997a0872ec2a717b5b222100fd86e7  ./base/rip_top/rip_top.spef
@@ -54,7 +54,7 @@ edited):
    00d1c06865ef8f9cb43089cdffcd17d44f62c62493992ec1758ff2c63b01ac04  ./base/rip_top/rip_top_shift.sdc
    a9eae23cee52935522bbc7da1385443d8ff5b3a41d3c617e4fc248bfbfa3e549  ./base/rip_top/rip_top_slow.lib
    0f2b6252e9a21e92433a1c7e98de86603485cc216ddca5827ad410bb2b02fbc9  ./base/rip_top/rip_top_typical.lib
-   11529dfee6a8915cf378704c9854b36eadb39af218db9ba71df565750e0c4f88  ./eco_a/rip_part/rip_part.gds
+   259d9a7af42ec792d000134b23bab0b1ff6c9e23929d6668a071957affddef43  ./eco_a/rip_part/rip_part.gds
    8926984ee15a00f5e08bf724e929d825690d866a6aca8871b2b4412fd9db0288  ./eco_a/rip_part/rip_part.lef
    8f7fe9093e5ec0f5e5bab95cb034d6005ed3f88dd47c64c05a4c292ddb2dc8ff  ./eco_a/rip_part/rip_part.pins
    2859c93b481ed91cc676a37ba28c5ead7a15174913aa13cfcc41c1b92b343063  ./eco_a/rip_part/rip_part.spef
@@ -64,7 +64,7 @@ edited):
    0d77fe69c7d490c756e52733ff10ec2405e66ac923dce41eae8b3eb805c18ae1  ./eco_a/rip_part/rip_part_shift.sdc
    3be468d4a025382894f3de154f3ebdd4cd3aaa8c54e07c21363ab37ed904ad63  ./eco_a/rip_part/rip_part_slow.lib
    f71d4a7bd6d5e1bb9cc4795e7c997b339e43e584cddc9e044a35f09b3fd08d03  ./eco_a/rip_part/rip_part_typical.lib
-   a46bfcc9bd0c43baaedb1cdfdbe343d17d379ece6a260f908a7cfe7591cd0d65  ./eco_a/rip_top/rip_top.gds
+   355a6614075a6675a66cbcb72decf79ff94af8d636a0f7f42ed10adde70c0d1e  ./eco_a/rip_top/rip_top.gds
    b88d2c04dbc3e18926d34a4dd18429532e8ed7684387c19ab88eca5a98ccf27f  ./eco_a/rip_top/rip_top.lef
    c80d5aaf1ef5878e6d6cae6ecca42f5f35ddc820d5e4f269c74aea7aadd6d171  ./eco_a/rip_top/rip_top.pins
    ce007a4a7e0bf69b955b85b327315e7b76997a0872ec2a717b5b222100fd86e7  ./eco_a/rip_top/rip_top.spef
@@ -74,7 +74,7 @@ edited):
    00d1c06865ef8f9cb43089cdffcd17d44f62c62493992ec1758ff2c63b01ac04  ./eco_a/rip_top/rip_top_shift.sdc
    d95d2743409dbd6ecb2ddbba682cea0cfcabb6f3ef4077e5619a00a0d287a8e9  ./eco_a/rip_top/rip_top_slow.lib
    4479a1386f5db75beb8b0f9c4a25c0a51c181170b665aa87c74c6d896b1a4e0d  ./eco_a/rip_top/rip_top_typical.lib
-   bdd0e6e6fd304a5b38fc871411ad8efa1442c7adc8b8fac0039dab5edf0ef8af  ./eco_b/rip_part/rip_part.gds
+   caa3b8308fe4bc7241f65daac8d3478216598270cc0d7904f025585e6290db56  ./eco_b/rip_part/rip_part.gds
    8926984ee15a00f5e08bf724e929d825690d866a6aca8871b2b4412fd9db0288  ./eco_b/rip_part/rip_part.lef
    7b09ad86027988685c4920c9ed2f5fa30267f59f9f9e64151a93f87acde4d67f  ./eco_b/rip_part/rip_part.pins
    eaeaae470058602754c93e0ee64c910b7ba440bdf989acbe79dae2d018e1c3cf  ./eco_b/rip_part/rip_part.spef
@@ -84,13 +84,13 @@ edited):
    5df985bb5be6d003051564f41b8d13a12a18cfec4ccd6c41c63e1e7cf63ef27e  ./eco_b/rip_part/rip_part_shift.sdc
    eefc544cd2035d862bb0cf6c074af3491f26fa37386b871d8bd08f88dccb47be  ./eco_b/rip_part/rip_part_slow.lib
    93764bc7ba01e251129b2b97a8d63837199d0308b8fce5907577614238520e9f  ./eco_b/rip_part/rip_part_typical.lib
-   9bef6930e5f1c111aae5f6eaf80a533b43d052855b8a4f7a883224aa21990bb2  ./eco_b/rip_top/rip_top.gds
+   bdf831acca7dec8a0b00f0124fa5e57bf6289ef8f56f7864b155fb7b298b02bd  ./eco_b/rip_top/rip_top.gds
    b88d2c04dbc3e18926d34a4dd18429532e8ed7684387c19ab88eca5a98ccf27f  ./eco_b/rip_top/rip_top.lef
    c799a39ce095ead664fc615a5823678c337f66d94097e903dd1d9fd12f5d7968  ./eco_b/rip_top/rip_top.pins
-   95766a40c9a3666ffebdb460f207de4fd32bfb93ea0f7518bf6bc9628ec8b88d  ./eco_b/rip_top/rip_top.spef
-   c4560790c6ce4d7c95706283a04f146e86707e06eef23812070f2e85d2ed207c  ./eco_b/rip_top/rip_top.v
-   335108d11ae11b67321a2bfaeb666580a7e80bd050126e4f519ab59a4d42e0e8  ./eco_b/rip_top/rip_top_fast.lib
-   5f6378d6ed239307f7363ba1cf3b50c508e80567318ccddf29f78bd26a911e4b  ./eco_b/rip_top/rip_top_func.sdc
-   b1dfc1b0f3f4e88ce64cea5121f0f305d00787802bd51a4f103bc85e78a0a01c  ./eco_b/rip_top/rip_top_shift.sdc
-   8b856c8fd564771e7892fe734750f3e69e9c540d4d94196a3bc638eda41c115f  ./eco_b/rip_top/rip_top_slow.lib
-   4fd103b6beb2a3026ee94bd81202e69671938324b8c4f41f1484199242c1e124  ./eco_b/rip_top/rip_top_typical.lib
+   8c91cb8fac707df1d5ff7901708d93106bcb60dd60a1418c0dd0a57416a632ef  ./eco_b/rip_top/rip_top.spef
+   8cb3ac25bcdce3472a813e1c4c85ecab0b06e9f2dda17fec2fdb237241d8f9e1  ./eco_b/rip_top/rip_top.v
+   85768a5e7b3fa4c32cc23d7c8f8c707bfabe58f956737e5ac9efaba2207d3f38  ./eco_b/rip_top/rip_top_fast.lib
+   348948cf6cf77b91ef0a75cba260ce44d5de135f2b26b9aa67c51c2d6d4723d6  ./eco_b/rip_top/rip_top_func.sdc
+   c91129b97460fcd3d242232eb4a90f1f8b0257ef4f3550e89397209c6d5926d4  ./eco_b/rip_top/rip_top_shift.sdc
+   941f052739cc75a9d8ab67ec21a826d12696dcca4bfcfde61ef5595b1c81a883  ./eco_b/rip_top/rip_top_slow.lib
+   a2e686ee0ac458498b893d3e4b75406430902ad3efd219bc46b8e15affddabee  ./eco_b/rip_top/rip_top_typical.lib
