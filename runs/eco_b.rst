@@ -62,8 +62,8 @@ and five other broken inputs on a small case.
    base nets read     527
    check              8192 new patterns, 0 endpoints differ
 
-The patch adds 678 cells: 664 copied, the four OR2 gates and the 14
-registers as scan flops, each on the clock net and scan enable of its leaf's
+The patch adds 678 cells: 664 logic cells, the four OR2 gates among them,
+and the 14 registers as scan flops, each on the clock net and scan enable of its leaf's
 register and next in that register's chain. The sweep then removes the 11
 base cells of the old bit-3 read logic, which no load reads any more.
 
