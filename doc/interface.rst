@@ -251,6 +251,12 @@ CORDIC B runs the same sixteen iterations on x = h, y = X_2 << 2 and z = 0.
 The point is dropped and counted in ``DROPPED_POINTS`` when col >= 128,
 row >= 64 or rc >= 0x3FFF. The code 0x3FFF marks an empty cell.
 
+In the ECO-c revision of the partition, a point with rc < 8 (under 64 mm from
+the sensor's origin) is also dropped and counted in ``DROPPED_POINTS``, under
+the rule of the Narew-RIP Specification, section 12.4. End-of-frame markers are
+never dropped. In the base and ECO-a partitions such a point is written like
+any other.
+
 -----------
 5  Image
 -----------
@@ -605,7 +611,8 @@ Addr    Register             Bits    Field                 Access  Reset   Descr
 0x08                         [4]     deferred_full         RO      0       1 while the deferred-request register is
                                                                            full
 0x08                         [5]     request_outstanding   RO      0       1 while a pose request is outstanding
-0x09    ``DROPPED_POINTS``   [15:0]  dropped_points        RO      0x0000  points dropped by the cell map
+0x09    ``DROPPED_POINTS``   [15:0]  dropped_points        RO      0x0000  points dropped by the cell map; in the
+                                                                           ECO-c revision also points with rc < 8
 0x0A    ``DISCARDED_BEATS``  [15:0]  discarded_beats       RO      0x0000  beats discarded by the ingress
 0x0B    ``STALL_CYCLES``     [15:0]  stall_cycles          RO      0x0000  cycles with the image-update stall asserted
 0x0C    ``FRAMES``           [15:0]  frames                RO      0x0000  frames read out

@@ -922,3 +922,38 @@ wait. A waiting request is passed over by the round-robin, and the other
 partitions are still served. All other requests follow the base rules, clamping
 included. A request up to one interval past the newest knot is therefore still
 clamped and evaluated.
+
+12.4  ECO c (partition, metal-only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO c drops a point whose range code rc is below 8 and counts it in
+``DROPPED_POINTS``, as a point outside the image or with rc >= 0x3FFF is
+dropped and counted. Such a point lies under 64 mm from the sensor's origin
+and is a return from the sensor's own cover window, for example water or dirt
+on it. The bound assumes that the cover window lies within 64 mm of the
+sensor's origin, and integration is to confirm this for each sensor.
+End-of-frame markers and all other points follow the base rules.
+
+In the base, such a point is kept and, being nearer than any real return,
+holds its cell for the rest of the frame whenever its direction falls inside
+the image window. A point at exactly (0, 0, 0) is already dropped by the base
+whenever the elevation window does not reach about 99.9 degrees, because both
+CORDIC pipelines then end at z = 290,924.
+
+ECO c is made after the base layers are fixed. No cell is added, removed or
+moved, and the spare-cell group beside the image-update logic is wired in the
+masks up to M4. The same change is applied to the base partition and to the
+ECO-a partition, since ECO a touches neither the cell map nor the spare cells,
+and every combination that ships is signed off. The table below gives the
+combinations.
+
+==================  ==================  ==================  ==================
+Combination         Partition           Top                 Sign-off names
+==================  ==================  ==================  ==================
+ECO c               base with ECO c     base                ``rip_part-eco_c``,
+                                                            ``rip_top-eco_c``
+ECO a and c         ECO a with ECO c    base                ``rip_part-eco_ac``,
+                                                            ``rip_top-eco_ac``
+ECO b and c         base with ECO c     ECO b               ``rip_part-eco_c``,
+                                                            ``rip_top-eco_bc``
+==================  ==================  ==================  ==================

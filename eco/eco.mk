@@ -4,15 +4,22 @@
 
 # Each revision REV keeps its RTL and testbench changes as patches in eco/REV/.
 # The frozen sources stay as they are, and the patches are applied to a copy in
-# build/eco_REV/src, which is rebuilt when a source or a patch changes.
-ECO_REVISIONS = a b
+# build/eco_REV/src, which is rebuilt when a source or a patch changes. The
+# combinations ac (ECO a with ECO c) and bc (ECO b with ECO c) apply the
+# patches of both, ECO c's last.
+ECO_REVISIONS = a b c ac bc
 ECO_COPIED    = rtl tb designs constraints
 ECO_INPUTS    = $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_COPIES    = $(foreach rev,$(ECO_REVISIONS),build/eco_$(rev)/src/.patched)
+ECO_PATCHES_a  = $(sort $(wildcard eco/a/*.patch))
+ECO_PATCHES_b  = $(sort $(wildcard eco/b/*.patch))
+ECO_PATCHES_c  = $(sort $(wildcard eco/c/*.patch))
+ECO_PATCHES_ac = $(ECO_PATCHES_a) $(ECO_PATCHES_c)
+ECO_PATCHES_bc = $(ECO_PATCHES_b) $(ECO_PATCHES_c)
 
 .PHONY: $(addprefix eco-src-,$(ECO_REVISIONS)) $(addprefix bench-eco-,$(ECO_REVISIONS))
 
-$(foreach rev,$(ECO_REVISIONS),$(eval $(call stamp,eco-src-$(rev),$(ECO_INPUTS) $(wildcard eco/$(rev)/*.patch))))
+$(foreach rev,$(ECO_REVISIONS),$(eval $(call stamp,eco-src-$(rev),$(ECO_INPUTS) $(ECO_PATCHES_$(rev)))))
 
 # ------------------------------------------------------------------ patched copy
 # Every patch must apply without fuzz, or the copy is not made.
@@ -22,8 +29,8 @@ $(ECO_COPIES): build/eco_%/src/.patched: $(STAMPS)/eco-src-%.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -R $(ECO_COPIED) $(@D)
-	@test -n "$(wildcard eco/$*/*.patch)" || { echo "eco/$*: no patches"; exit 1; }
-	for patch in $(sort $(wildcard eco/$*/*.patch)); do \
+	@test -n "$(ECO_PATCHES_$*)" || { echo "eco/$*: no patches"; exit 1; }
+	for patch in $(ECO_PATCHES_$*); do \
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	        -d $(@D) -i $(CURDIR)/$$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
