@@ -93,6 +93,7 @@ the ECO-b top reads +33.1 ps and +7.0 ps.
 * ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
+* ``check_guards.rst``: guards of the clock report and the top IR check against inputs of another layout or workload.
 
 3  Release 1.0
 ==============

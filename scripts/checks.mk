@@ -119,7 +119,8 @@ check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_SPEFS)
 
 # ------------------------------------------------------------------ clock tree of the top
 # Latency of each part of the top's clock, global skew and the OCV cost of
-# the uncommon branches, over both levels flat at SS and FF.
+# the uncommon branches, over both levels flat at SS and FF. The report fails
+# when the parasitics belong to another layout than the netlists.
 CLOCK_DIR        ?= $(CHECKS)/clock
 CLOCK_NETLISTS   ?= $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 CLOCK_PARASITICS ?= - $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(CHECK_PART_SPEF))
@@ -130,7 +131,7 @@ report-clock-top: $(CLOCK_NETLISTS)
 	status=0; \
 	for corner in SS FF; do \
 	    log=$(CLOCK_DIR)/rip_top_$$corner.log; \
-	    FLAT_CORNER=$$corner FLAT_NETLISTS='$(CLOCK_NETLISTS)' \
+	    FLAT_WORK=$(CLOCK_DIR) FLAT_CORNER=$$corner FLAT_NETLISTS='$(CLOCK_NETLISTS)' \
 	        FLAT_PARASITICS='$(CLOCK_PARASITICS)' \
 	        FLAT_SDC=$(CLOCK_SDC) $(ROUTER) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(clock_tree|segment|pin to|trunk|spine|u_part|u_knot|scan_lockup|centre|FIGURE)' $$log || { tail -n 20 $$log; status=1; }; \
@@ -161,6 +162,7 @@ TOP_IR_ACTIVITY    ?= $(CHECK_ACTIVITY)
 TOP_IR_DB          ?= $(CHECK_TOP_RESULTS)/6_final.odb
 TOP_IR_SPEF        ?= $(CHECK_TOP_RESULTS)/6_final.spef
 TOP_IR_SDC         ?= constraints/rip_top.sdc
+TOP_IR_SCOPE       ?= $(BENCH_TOP)/dut
 TOP_IR_PART_LIB    ?= $(PART_BUILD)/rip_part_typical.lib
 CHECK_PART_REPORT  ?= build/signoff/rip_part/report.json
 
@@ -170,9 +172,14 @@ $(CHECK_ACTIVITY): $(TOP_RTL) $(MODELS) $(BENCH_FILES)
 	    +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) > $(@D)/workload.log 2>&1
 	test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS"
 
+# The last log is removed first, so that a run stopped before the router
+# leaves no figures of an earlier run to be read.
 check-ir-top: $(TOP_IR_ACTIVITY) $(TOP_IR_DB) $(TOP_IR_PART_LIB)
-	part_power=$$(python3 -c 'import json; print(json.load(open("$(CHECK_PART_REPORT)"))["figures"]["power_mw"])') && \
-	IR_SAIF=$(TOP_IR_ACTIVITY) IR_SAIF_SCOPE=$(BENCH_TOP)/dut IR_PART_POWER_MW=$$part_power \
+	@mkdir -p $(TOP_IR_DIR)
+	rm -f $(TOP_IR_DIR)/ir.log
+	@test -f $(CHECK_PART_REPORT) || { echo "$(CHECK_PART_REPORT) is missing, so the partition's power is unknown and its sign-off run must come first"; exit 1; }
+	part_power=$$(python3 -c 'import json; print(json.load(open("$(CHECK_PART_REPORT)"))["figures"]["power_mw"])') || exit 1; \
+	IR_SAIF=$(TOP_IR_ACTIVITY) IR_SAIF_SCOPE=$(TOP_IR_SCOPE) IR_PART_POWER_MW=$$part_power \
 	    IR_PART_LIB=$(TOP_IR_PART_LIB) IR_DB=$(TOP_IR_DB) \
 	    IR_SPEF=$(TOP_IR_SPEF) IR_SDC=$(TOP_IR_SDC) IR_WORK=$(TOP_IR_DIR) \
 	    $(ROUTER) scripts/top_ir.tcl > $(TOP_IR_DIR)/ir.log 2>&1; \

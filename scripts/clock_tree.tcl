@@ -30,6 +30,98 @@ foreach {path spef} $::env(FLAT_PARASITICS) {
     }
 }
 
+# ------------------------------------------------------------------ parasitics match
+# A SPEF of another layout names nets that the netlists lack, and leaves the
+# nets that it lacks unannotated, while the tree's figures barely move. Every
+# count is bounded at zero, since each SPEF is written from the same database
+# as its netlist and a layout that differs by a few clock buffers must fail.
+set unmatched_limit 0
+set loaded_limit    0
+
+set spef_nets 0
+set unmatched {}
+foreach {path spef} $::env(FLAT_PARASITICS) {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+        dict set names *$index $name
+    }
+    foreach {line name} [regexp -all -inline -line {^\*D_NET (\S+)} $text] {
+        if {[dict exists $names $name]} {
+            set name [dict get $names $name]
+        }
+        if {$path ne "-"} {
+            set name $path/$name
+        }
+        incr spef_nets
+        if {[sta::find_net $name] eq "NULL"} {
+            lappend unmatched $name
+        }
+    }
+    unset text names
+}
+
+# Unloaded outputs (spare cells, unused scan outputs) have no wire and may
+# stay unannotated.
+set annotation $::env(FLAT_WORK)/annotation_$corner.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set channel [open $annotation]
+set annotation_text [read $channel]
+close $channel
+if {![regexp {Found (\d+) partially unannotated} $annotation_text -> partial]} {
+    error "clock_tree: no count of partially annotated drivers in $annotation"
+}
+
+set unannotated 0
+set loaded {}
+foreach line [split $annotation_text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    incr unannotated
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+        error "clock_tree: unannotated driver $name not found"
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $driver] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "input"} {
+                incr loads
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "output"} {
+                incr loads
+            }
+        }
+    }
+    if {$loads > 0} {
+        lappend loaded $name
+    }
+}
+
+puts [format "clock_tree: %s: %d SPEF nets, %d found in no netlist (limit %d)" \
+    $corner $spef_nets [llength $unmatched] $unmatched_limit]
+puts [format "clock_tree: %s: %d unannotated drivers, %d with loads (limit %d), %d partly annotated" \
+    $corner $unannotated [llength $loaded] $loaded_limit $partial]
+if {[llength $unmatched] > $unmatched_limit || [llength $loaded] > $loaded_limit || $partial > 0} {
+    if {[llength $unmatched]} {
+        puts "clock_tree: first SPEF nets not found: [lrange $unmatched 0 4]"
+    }
+    if {[llength $loaded]} {
+        puts "clock_tree: first loaded drivers without parasitics: [lrange $loaded 0 4]"
+    }
+    puts "clock_tree: $corner: FAIL, parasitics do not match the netlists"
+    exit 1
+}
+
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)

@@ -60,6 +60,45 @@ if {$parts != 4 || $srams != 3} {
 }
 report_power
 
+# ------------------------------------------------------------------ annotated activity
+# At least 3 % of the top's signal nets must take their activity from the
+# SAIF, against 6.8 % in the base and 6.5 % in ECO b, where the RTL's names
+# survive at ports, partition pins and some register outputs. A wrong scope or
+# an empty SAIF annotates almost none and leaves every cell at the default
+# activity.
+set saif_share_pct 3.0
+with_output_to_variable annotation {report_activity_annotation -report_annotated}
+set saif_nets [dict create]
+foreach line [split $annotation \n] {
+    if {![regexp {^\s*saif (\S+)$} $line -> name]} {
+        continue
+    }
+    set object [get_pins -quiet $name]
+    if {[llength $object] == 0} {
+        set object [get_ports -quiet $name]
+    }
+    if {[llength $object] == 0} {
+        continue
+    }
+    foreach net [get_nets -quiet -of_objects $object] {
+        dict set saif_nets [get_full_name $net] 1
+    }
+}
+set signal_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        incr signal_nets
+    }
+}
+set saif_limit [expr {int(ceil($saif_share_pct / 100.0 * $signal_nets))}]
+puts [format "top_ir: %d of %d signal nets annotated from the SAIF (%.1f%%), at least %d needed" \
+    [dict size $saif_nets] $signal_nets [expr {100.0 * [dict size $saif_nets] / $signal_nets}] $saif_limit]
+puts [format "FIGURE top_ir_saif_nets %d" [dict size $saif_nets]]
+if {[dict size $saif_nets] < $saif_limit} {
+    puts "top_ir: FAIL, too few activities annotated, check the SAIF and its scope $::env(IR_SAIF_SCOPE)"
+    exit 1
+}
+
 # ------------------------------------------------------------------ drop
 # The block is fed over its M8 supply pins, which the source straps model.
 set supply 0.7
