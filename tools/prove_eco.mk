@@ -31,3 +31,26 @@ prove-eco-b: $(ECO_B_NETLIST_FINAL) $(ECO_B_NETLIST)
 	$(PROVE_LEVEL) --top rip_top --netlist $(ECO_B_NETLIST_FINAL) \
 	    --work $(ECO_B_PROVE) --hints $(ECO_B_PROVE_HINTS) \
 	    $(addprefix --clock ,$(TOP_CLOCKS)) --blackbox rip_part --drop-port scan_out -- $(ECO_B_PROVE_RTL)
+
+# ------------------------------------------------------------------ ECO c
+# The routed partition of each metal-only revision against its patched RTL,
+# with the stages of that RTL's synthesis as hints. Given the sources of the
+# revision it starts from, the proof must fail.
+ECO_C_PROVE        ?= $(ECO_c_BUILD)/prove
+ECO_C_PROVE_RTL    ?= $(ECO_c_RTL)
+ECO_C_PROVE_HINTS  ?= $(ECO_c_BUILD)/synth/stages
+ECO_AC_PROVE       ?= $(ECO_ac_BUILD)/prove
+ECO_AC_PROVE_RTL   ?= $(ECO_ac_RTL)
+ECO_AC_PROVE_HINTS ?= $(ECO_ac_BUILD)/synth/stages
+
+.PHONY: prove-eco-c prove-eco-ac
+
+prove-eco-c: $(ECO_c_NETLIST_FINAL) $(ECO_c_NETLIST)
+	$(PROVE_LEVEL) --top rip_part --netlist $(ECO_c_NETLIST_FINAL) \
+	    --work $(ECO_C_PROVE) --hints $(ECO_C_PROVE_HINTS) \
+	    $(addprefix --clock ,$(PART_CLOCKS)) --drop-port scan_out -- $(ECO_C_PROVE_RTL)
+
+prove-eco-ac: $(ECO_ac_NETLIST_FINAL) $(ECO_ac_NETLIST)
+	$(PROVE_LEVEL) --top rip_part --netlist $(ECO_ac_NETLIST_FINAL) \
+	    --work $(ECO_AC_PROVE) --hints $(ECO_AC_PROVE_HINTS) \
+	    $(addprefix --clock ,$(PART_CLOCKS)) --drop-port scan_out -- $(ECO_AC_PROVE_RTL)
