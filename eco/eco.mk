@@ -54,6 +54,25 @@ $(addprefix bench-eco-,$(ECO_REVISIONS)): bench-eco-%: build/eco_%/src/.patched
 	    test "$$result" = "BENCH PASS" || exit 1; \
 	done
 
+# ------------------------------------------------------------------ ECO c: bench on the base partition
+# The edges run of the ECO-c testbench under the base drop rule, on the
+# frozen RTL rather than the copy's, where every point under 64 mm is kept.
+.PHONY: bench-eco-c-base
+
+bench-eco-c-base: build/eco_c/src/.patched
+	@mkdir -p build/eco_c/bench_base
+	cd build/eco_c/src && \
+	read -r bench_top period <<< "$$(python3 -c 'import json; d = json.load(open("designs/rip_top.json")); \
+	    print(d["bench"]["top"], d["clocks"][0]["period_ns"])')" && \
+	bench_files="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/rip_top.json"))["bench"]["files"]))')" && \
+	plusargs="$$(python3 -c 'import json; d = json.load(open("designs/rip_top.json")); \
+	    print(next(p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=edges"))') +drop_rule=base" && \
+	log=$(CURDIR)/build/eco_c/bench_base/$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_').log && \
+	$(SIMULATE) $$bench_top $(addprefix $(CURDIR)/,$(TOP_RTL) $(MODELS)) $$bench_files $$plusargs +period_ns=$$period > $$log 2>&1; \
+	result=$$(tail -n 1 "$$log"); \
+	echo "$$plusargs: $$result"; \
+	test "$$result" = "BENCH PASS"
+
 # ------------------------------------------------------------------ ECO a: synthesis
 # The patched partition is synthesized with the base's script and settings.
 # The stamp hashes the patched sources, so a change of the testbench patch
