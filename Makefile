@@ -164,7 +164,7 @@ $(PART_BUILD)/rip_part.lef: $(PART_BUILD)/rip_part_slow.lib
 # make signoff builds every level and revision to GDS, runs the sign-off
 # command on each, one at a time (the base partition and top, then the ECO-a
 # partition and top, then the ECO-b top), then the project's own checks and the
-# ECO proofs, and counts the results. make signoff SIGNOFF_FLAGS=--release
+# ECO proofs, then the same for the ECO-c combinations, and counts the results. make signoff SIGNOFF_FLAGS=--release
 # applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signoff-eco-b \
@@ -172,7 +172,11 @@ SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signo
                   check-slvt-part check-slvt-top check-util-part check-flat-timing check-ir-top \
                   report-clock-top check-scan-eco-b check-flat-timing-eco-a check-flat-timing-eco-b \
                   report-clock-top-eco-a report-clock-top-eco-b check-ir-top-eco-a check-ir-top-eco-b \
-                  prove-top-final prove-eco-a prove-eco-b
+                  prove-top-final prove-eco-a prove-eco-b \
+                  signoff-eco-c signoff-eco-c-top signoff-eco-bc-top signoff-eco-ac signoff-eco-ac-top \
+                  bench-eco-c-base check-flat-timing-eco-c check-flat-timing-eco-bc \
+                  report-clock-top-eco-c report-clock-top-eco-bc check-ir-top-eco-c check-ir-top-eco-bc \
+                  prove-eco-c prove-eco-ac
 
 .PHONY: signoff
 

@@ -55,3 +55,61 @@ check-ir-top-eco-b: $(ECO_B_ACTIVITY) $(ECO_B_RESULTS)/6_final.gds $(PART_BUILD)
 	    TOP_IR_ACTIVITY=$(ECO_B_ACTIVITY) TOP_IR_DB=$(ECO_B_TOP_DB) \
 	    TOP_IR_SPEF=$(ECO_B_TOP_SPEF) TOP_IR_SDC=$(ECO_B_SDC) \
 	    TOP_IR_PART_LIB=$(PART_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part/report.json
+
+# ------------------------------------------------------------------ ECO c combinations
+# ECO c's drop term, in each of the four partitions
+ECO_C_THROUGH = $(foreach part,0 1 2 3,u_part$(part)/spare_image_8/Y)
+
+# The base top with four ECO-c partitions, and the ECO-b top with four ECO-c
+# partitions and its patched constraints.
+.PHONY: check-flat-timing-eco-c check-flat-timing-eco-bc report-clock-top-eco-c report-clock-top-eco-bc \
+        check-ir-top-eco-c check-ir-top-eco-bc
+
+$(call SIGNOFF_PARASITICS,rip_part-eco_c)/%.spef: $(ECO_c_DEF)
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_top-eco_c)/%.spef: $(TOP_WORK)/rip_top_final.def
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_top-eco_bc)/%.spef: $(ECO_B_DEF)
+	$(SIGNOFF_SPEF_STALE)
+
+check-flat-timing-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_c \
+	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
+	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)' \
+	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_c)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_c)/CORNER.spef)' \
+	    FLAT_SDC=constraints/rip_top.sdc
+
+check-flat-timing-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_bc \
+	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
+	    FLAT_NETLISTS='$(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL)' \
+	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_bc)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_c)/CORNER.spef)' \
+	    FLAT_SDC=$(ECO_B_SDC)
+
+report-clock-top-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)
+	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_c \
+	    CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)' \
+	    CLOCK_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_c_RESULTS)/6_final.spef)' \
+	    CLOCK_SDC=constraints/rip_top.sdc
+
+report-clock-top-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC)
+	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_bc \
+	    CLOCK_NETLISTS='$(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL)' \
+	    CLOCK_PARASITICS='- $(ECO_B_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_c_RESULTS)/6_final.spef)' \
+	    CLOCK_SDC=$(ECO_B_SDC)
+
+# The top's activity is that of its own revision, since ECO c changes only
+# which points the partitions keep.
+check-ir-top-eco-c: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_c_BUILD)/rip_part_typical.lib
+	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_c \
+	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
+	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \
+	    TOP_IR_PART_LIB=$(ECO_c_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_c/report.json
+
+check-ir-top-eco-bc: $(ECO_B_ACTIVITY) $(ECO_B_RESULTS)/6_final.gds $(ECO_c_BUILD)/rip_part_typical.lib $(ECO_B_SDC)
+	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_bc \
+	    TOP_IR_ACTIVITY=$(ECO_B_ACTIVITY) TOP_IR_DB=$(ECO_B_TOP_DB) \
+	    TOP_IR_SPEF=$(ECO_B_TOP_SPEF) TOP_IR_SDC=$(ECO_B_SDC) \
+	    TOP_IR_PART_LIB=$(ECO_c_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_c/report.json

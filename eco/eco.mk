@@ -526,5 +526,6 @@ check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SD
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_b)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))' \
 	    FLAT_SDC=$(ECO_B_SDC)
 
+include eco/metal.mk
 include tools/prove_eco.mk
 include eco/checks.mk

@@ -111,8 +111,8 @@ check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_SPEFS)
 	        log=$(FLAT_DIR)/$(FLAT_LEVEL)_$${mode}_$$corner.log; \
 	        FLAT_WORK=$(FLAT_DIR) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) \
 	            FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_PARASITICS='$(FLAT_PARASITICS)' FLAT_SDC=$(FLAT_SDC) \
-	            FLAT_TIMER_SETUP=$(TIMER_SETUP) $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	        grep -E '^(FIGURE|flat_timing)' $$log || { tail -n 20 $$log; status=1; }; \
+	            FLAT_TIMER_SETUP=$(TIMER_SETUP) FLAT_THROUGH='$(FLAT_THROUGH)' $(ROUTER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(FIGURE|flat_timing|flat_through)' $$log || { tail -n 20 $$log; status=1; }; \
 	    done; \
 	done; \
 	exit $$status

@@ -198,6 +198,28 @@ set hold  [sta::worst_slack -min]
 puts [format "FIGURE flat_setup_%s_%s_ps %.2f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_%s_%s_ps %.2f" $mode $corner $hold]
 
+# ------------------------------------------------------------------ changed paths
+# An ECO names the pins of its new logic, and the worst paths through them
+# are reported beside the level's worst.
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+    set through [get_pins $::env(FLAT_THROUGH)]
+    if {[llength $through] == 0} {
+        puts "flat_timing: no pin matches $::env(FLAT_THROUGH)"
+        exit 1
+    }
+    foreach {kind delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -through $through -path_delay $delay -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts "flat_timing: no $kind path through $::env(FLAT_THROUGH)"
+            exit 1
+        }
+        puts [format "FIGURE flat_through_%s_%s_%s_ps %.2f" $kind $mode $corner [get_property $path slack]]
+        puts [format "flat_through %s %s: %s -> %s" $kind $corner \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -through $through -path_delay max -format full_clock_expanded
+}
+
 if {$setup < 0 || $hold < 0 || $skew_failed} {
     puts "flat_timing: $mode $corner: FAIL"
     exit 1
