@@ -168,3 +168,56 @@ signoff-eco-ac-top: route-top route-eco-ac-top views-eco-ac design-eco-ac $(CHEC
 
 signoff-eco-bc-top: route-eco-b route-eco-bc-top views-eco-c design-eco-bc $(ECO_B_NETLIST_FINAL)
 	signoff run signoff/rip_top_eco_bc.toml $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------ hand-off
+# As for ECO a: the ECO-c partition with its files, and each top with the
+# stream that merges it and timing views that read the partition's views.
+ECO_c_SDC_OUT      = $(foreach mode,$(HANDOFF_MODES),$(ECO_c_BUILD)/rip_part_$(mode).sdc)
+ECO_c_PINS         = $(ECO_c_BUILD)/rip_part.pins
+ECO_c_TOP_VIEWS    = $(ECO_c_TOP_WORK)/rip_top.lef $(foreach corner,slow fast typical,$(ECO_c_TOP_WORK)/rip_top_$(corner).lib)
+ECO_bc_TOP_VIEWS   = $(ECO_bc_TOP_WORK)/rip_top.lef $(foreach corner,slow fast typical,$(ECO_bc_TOP_WORK)/rip_top_$(corner).lib)
+
+HANDOFF_ECO_C_PART = $(ECO_c_GDS) $(ECO_c_VIEWS) $(ECO_c_NETLIST_FINAL) $(ECO_c_RESULTS)/6_final.spef $(ECO_c_SDC_OUT) $(ECO_c_PINS)
+HANDOFF_ECO_C_TOP  = $(ECO_c_TOP_GDS) $(ECO_c_TOP_VIEWS) $(CHECK_TOP_NETLIST) $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP_SDC) $(PIN_ORDER_TOP)
+HANDOFF_ECO_BC_TOP = $(ECO_bc_TOP_GDS) $(ECO_bc_TOP_VIEWS) $(ECO_B_NETLIST_FINAL) $(ECO_B_RESULTS)/6_final.spef $(ECO_B_SDC_OUT) $(ECO_B_PINS)
+
+.PHONY: handoff-eco-c handoff-eco-bc
+
+$(ECO_c_BUILD)/rip_part_%.sdc: $(ECO_c_RESULTS)/6_final.gds constraints/rip_part.sdc flow/handoff_sdc.tcl
+	HANDOFF_MODE=$* HANDOFF_DB=$(ECO_c_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_c_RESULTS)/6_final.spef \
+	    HANDOFF_SDC_SOURCE=$(ECO_c_SDC) HANDOFF_OUT=$@ \
+	    $(ROUTER) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1
+	@test -s $@ && ! grep -q 'signoff' $@
+
+$(ECO_c_PINS): $(ECO_c_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py $< $@
+
+$(ECO_c_TOP_WORK)/rip_top_%.lib: $(TOP_RESULTS)/6_final.gds $(ECO_c_VIEWS) flow/block_views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(ECO_c_TOP_WORK) VIEW_DESIGN=rip_top VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_SDC) \
+	    VIEW_MACRO_LIBS=$(ECO_c_BUILD)/rip_part_CORNER.lib \
+	    $(ROUTER) flow/block_views.tcl > $(ECO_c_TOP_WORK)/views_$*.log 2>&1
+	@test -s $@
+
+$(ECO_c_TOP_WORK)/rip_top.lef: $(ECO_c_TOP_WORK)/rip_top_slow.lib
+	@test -s $@
+
+$(ECO_bc_TOP_WORK)/rip_top_%.lib: $(ECO_B_RESULTS)/6_final.gds $(ECO_c_VIEWS) flow/block_views.tcl $(ECO_B_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(ECO_bc_TOP_WORK) VIEW_DESIGN=rip_top VIEW_DB=$(ECO_B_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(ECO_B_RESULTS)/6_final.spef VIEW_SDC=$(ECO_B_SDC) \
+	    VIEW_MACRO_LIBS=$(ECO_c_BUILD)/rip_part_CORNER.lib \
+	    $(ROUTER) flow/block_views.tcl > $(ECO_bc_TOP_WORK)/views_$*.log 2>&1
+	@test -s $@
+
+$(ECO_bc_TOP_WORK)/rip_top.lef: $(ECO_bc_TOP_WORK)/rip_top_slow.lib
+	@test -s $@
+
+handoff-eco-c: $(HANDOFF_ECO_C_PART) $(HANDOFF_ECO_C_TOP)
+	$(call handoff_copy,$(HANDOFF)/eco_c,rip_part,$(HANDOFF_ECO_C_PART))
+	$(call handoff_copy,$(HANDOFF)/eco_c,rip_top,$(HANDOFF_ECO_C_TOP))
+
+handoff-eco-bc: $(HANDOFF_ECO_C_PART) $(HANDOFF_ECO_BC_TOP)
+	$(call handoff_copy,$(HANDOFF)/eco_bc,rip_part,$(HANDOFF_ECO_C_PART))
+	$(call handoff_copy,$(HANDOFF)/eco_bc,rip_top,$(HANDOFF_ECO_BC_TOP))
