@@ -236,3 +236,56 @@ The second review covered the revised plan. Its findings are listed below.
      - Clamping replaces u, with 0xFFFF past the newest knot and 0 before the
        oldest.
      - ``knots``
+
+--------------------
+4  Review of ECO c
+--------------------
+
+The plan of ECO c, the metal-only change of the partition (Narew-RIP
+Specification, section 12.4), was reviewed before the change was made. Its
+findings, and the test or run that covers each, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 38 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A bench point at (0, 0, 0) ends at 99.9 degrees in both CORDIC
+       pipelines and is dropped by the base as outside the image, so a case
+       built from it passes on the unchanged partition.
+     - Medium
+     - The cases use small non-zero vectors that the model places inside the
+       image at range codes 0, 7 and 8, and the same cases are run on the base
+       RTL, where each is kept. No non-zero vector reaches code 0 inside an
+       ordinary window, so the code-0 point is (0, 0, 1) in the full-sphere
+       window of the ``edges`` run.
+     - ``edges`` (ECO-c testbench patch), ``make bench-eco-c-base``
+   * - C2
+     - Connecting a pin of a dont_touch spare cell is refused by the database,
+       and lifting the mark from the whole group leaves the unused spares open
+       to resizing, which breaks the base-layer freeze.
+     - Medium
+     - The ECO stage lifts the mark from exactly the cells and nets that it
+       edits, sets it again after the edits, and runs no sweep or repair.
+     - ``make route-eco-c`` (ODB-0370 without the lift), ``frozen`` of
+       ``rip_part-eco_c``
+   * - C3
+     - The interface specification would still give the base drop rule, so a
+       testbench written from it would call an ECO-c partition wrong.
+     - Medium
+     - The cell map's drop rule and the ``DROPPED_POINTS`` row give the ECO-c
+       rule, marked as that revision's.
+     - Narew-RIP Interface Specification, sections 4.4 and 10.2
+   * - C4
+     - ECO c on the base partition alone cannot ship with ECO a or ECO b once
+       either is approved.
+     - Medium
+     - The same change is applied to the ECO-a partition, and the tops of
+       every combination that ships are signed off.
+     - ``rip_top-eco_c``, ``rip_top-eco_bc``; the ECO-a combination is open
+       (Narew-RIP Integration Notes, section 7)

@@ -249,7 +249,7 @@ figures are in the run record.
 7  Revisions
 -------------
 
-The block is built in three revisions from one repository. Each revision is a
+The block is built in revisions from one repository. Each revision is a
 separate build with its own GDS, netlist, SPEF and timing views. The outline,
 the pins and the register addresses are the same in all of them. The revisions
 are listed below.
@@ -265,6 +265,10 @@ ECO b       base        ECO b       a request more than one knot interval past t
                                     newest knot waits for its knot and sets
                                     ``FLAGS.KNOT_WAIT`` (Narew-RIP Specification,
                                     section 12.3)
+ECO c       ECO c       base        a point with a range code below 8 is dropped and
+                                    counted in ``DROPPED_POINTS`` (Narew-RIP
+                                    Specification, section 12.4)
+ECO b, c    ECO c       ECO b       both changes above
 ==========  ==========  ==========  =====================================================
 
 ECO a changes only the partition and ECO b only the top, and each is applied to
@@ -283,6 +287,62 @@ the groups. A waiting request keeps its reference pose in use, so a
 to every later frame, until the covering knot is stored and the request issues
 (Narew-RIP Interface Specification, sections 9.2 and 10.3). The ECO-b
 testbench covers this in its commit-wait case.
+
+ECO c is a metal-only change of the partition. No cell is added, removed,
+moved or resized, and only the wires and vias of the 23 nets whose pins it
+moves are drawn anew. The masks that it changes are M1, V1, M2, V2, M3, V3 and
+M4. V4 and every mask above it, and every base layer, are those of the base
+partition. ECO c is chosen once integration confirms that the sensor's cover
+window lies within 64 mm of its origin. A combination is chosen by the approvals
+that it needs, as follows.
+
+==================  ==========  ==========  ============================================
+Approved            Partition   Top         Sign-off runs
+==================  ==========  ==========  ============================================
+none                base        base        ``rip_part``, ``rip_top``
+ECO a               ECO a       base        ``rip_part-eco_a``, ``rip_top-eco_a``
+ECO b               base        ECO b       ``rip_part``, ``rip_top-eco_b``
+ECO c               ECO c       base        ``rip_part-eco_c``, ``rip_top-eco_c``
+ECO b and ECO c     ECO c       ECO b       ``rip_part-eco_c``, ``rip_top-eco_bc``
+ECO a and ECO c     open        base        none yet
+==================  ==========  ==========  ============================================
+
+ECO c could not yet be made on the ECO-a partition. ECO a's wires run over the
+spare group (82 nets on M2 over the group, against 41 in the base), and with
+every other wire held the router left 153 violations in M2 to M4, and 37 with
+M1 and M5 as well. Note also that ECO a's replacement rule at range codes below
+2 cannot be reached once ECO c drops those points, and the ECO-a testbench's
+margin run still expects such points to be written.
+
+7.1  Spare cells
+~~~~~~~~~~~~~~~~
+
+Each level has one group of 22 spare cells and a tie-low cell, placed after
+global placement beside the logic that a later change is most likely to touch.
+The spares before and after ECO c are listed below.
+
+==================  ===========================  ======  ======  ======
+Group               Cells                        Before  Used    Left
+==================  ===========================  ======  ======  ======
+``spare_image_*``   NAND2x1                      4       4       0
+(partition, beside  NOR2x1                       4       3       1
+the image update)   AND2x2                       2       2       0
+                    AO22x1                       2       1       1
+                    AOI22x1, XOR2x1, OR2x2,      10      0       10
+                    INVx2, BUFx2 (2 each)
+``spare_arbiter_*`` the same mix                 22      0       22
+(top, beside the
+arbiter)
+==================  ===========================  ======  ======  ======
+
+The 12 spares left in the partition can still carry a change of about three
+gates, such as a gating term on an existing signal, a polarity fix, an XOR of
+two signals or a buffer on a long net, but no further compare of a multi-bit
+field, because no NAND2 and one NOR2 are left. The top's group is untouched.
+For the next base revision, a group of 22 cells in a partition of about 28,000
+cells (0.08 %) is thin: ECO c alone took 10 of them. The group also needs
+routing room over it, since the wires of a later functional ECO can close its
+pins, as ECO a's did.
 
 ------------------------
 8  Restrictions

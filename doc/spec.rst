@@ -886,7 +886,8 @@ the frozen database, with its RTL change as a patch, and both revisions ship.
 To leave room for both, the base revision keeps at least 100 ps of slack on the
 merge loop, places spare-cell groups beside the image-update logic and beside
 the arbiter, and reads the top's flags through a crossing to which a new bit can
-be added. The figures are entered below.
+be added. A metal-only change such as ECO c moves no cell at all. The figures
+are entered below.
 
 ==============================  ================  ================
 Figure                          Limit             Value
@@ -894,6 +895,7 @@ Figure                          Limit             Value
 Merge-loop slack, base          100 ps or more    153.6 ps (p6)
 Moved cells, ECO a              2 % or less       0 of 32,821 (m3)
 Moved cells, ECO b              2 % or less       0 of 38,868 (eb8)
+Moved cells, ECO c              0                 0 of 32,821 (ec1)
 ==============================  ================  ================
 
 12.2  ECO a (partition)

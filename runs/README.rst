@@ -53,6 +53,12 @@ eb7     rip_top     eb6, repair with 40 ps         -19.9      n/a        +10.2  
 eb8     rip_top     ECO b, padding 12, 100 ps      +17.0      0          +10.2      410       0      n/a          5da2ca9
 tsb2    rip_top     ECO b top, sign-off, release   +33.1      0          +7.0       n/a       0      n/a          5da2ca9
 m4      all five    make signoff, release, PASS    +27.5[13]  0          +4.0[13]   n/a       0      n/a          5da2ca9
+ec1     rip_part    ECO c, metal-only, M2 to M4    +20.6[14]  0          +4.1[14]   0         0      4,840        78c9923
+tsc1    rip_part    ECO c sign-off, release, FAIL  +27.5      0          +4.0       n/a       0      4,840        78c9923
+tsc2    rip_part    ECO c sign-off, record, PASS   +27.5      0          +4.0       n/a       0      4,840        78c9923
+tstc1   rip_top     base top, ECO c, record, PASS  +31.5      0          +6.4       n/a       0      n/a          78c9923
+tstbc1  rip_top     ECO-b top, ECO c, record, PASS +33.1      0          +6.8       n/a       0      n/a          78c9923
+ec2-7   rip_part    ECO a with c, metal-only       n/a        n/a        n/a        n/a       37-153 n/a          78c9923
 ======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -71,6 +77,7 @@ level and revision runs, that of the ECO-b top; each is in its record.
 eb8; the flow's own timing on its extraction (``runs/eco_b.rst``).
 [13] The lowest of the five level and revision runs, that of the partition;
 the ECO-b top reads +33.1 ps and +7.0 ps.
+[14] The flow's own timing on its extraction, equal to the base's.
 
 2  Records
 ==========
@@ -94,6 +101,7 @@ the ECO-b top reads +33.1 ps and +7.0 ps.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
 * ``check_guards.rst``: guards of the clock report and the top IR check against inputs of another layout or workload.
+* ``eco_c.rst``: ECO c, the metal-only change with the partition's spare cells (ec1, tsc1, tsc2, tstc1, tstbc1), and the ECO-a partition on which it does not yet route (ec2 to ec7).
 
 3  Release 1.0
 ==============

@@ -33,6 +33,23 @@ rip_part-eco_a,setup_slack_ns,0.027546
 rip_part-eco_a,synth_cells,29433
 rip_part-eco_a,timed_endpoints,22756
 rip_part-eco_a,wire_length_um,228001
+rip_part-eco_c,bench_cycles,8285
+rip_part-eco_c,bench_point_rate,1
+rip_part-eco_c,bench_pose_latency,51
+rip_part-eco_c,bench_stall_rate,0.054
+rip_part-eco_c,cell_area_um2,4839.76
+rip_part-eco_c,core_area_um2,13894
+rip_part-eco_c,die_area_um2,23215.2
+rip_part-eco_c,excepted_endpoints,312
+rip_part-eco_c,exceptions,6
+rip_part-eco_c,hold_slack_ns,0.003954
+rip_part-eco_c,max_delays_ns,10.938
+rip_part-eco_c,period_ns,0.938
+rip_part-eco_c,power_mw,50.7426
+rip_part-eco_c,setup_slack_ns,0.027546
+rip_part-eco_c,synth_cells,28150
+rip_part-eco_c,timed_endpoints,22756
+rip_part-eco_c,wire_length_um,227192
 rip_top,bench_cycles,8285
 rip_top,bench_point_rate,1
 rip_top,bench_pose_latency,51
@@ -84,3 +101,37 @@ rip_top-eco_b,setup_slack_ns,0.033085
 rip_top-eco_b,synth_cells,25200
 rip_top-eco_b,timed_endpoints,27596
 rip_top-eco_b,wire_length_um,543275
+rip_top-eco_bc,bench_cycles,8285
+rip_top-eco_bc,bench_point_rate,1
+rip_top-eco_bc,bench_pose_latency,51
+rip_top-eco_bc,bench_stall_rate,0.054
+rip_top-eco_bc,cell_area_um2,5639.15
+rip_top-eco_bc,core_area_um2,132597
+rip_top-eco_bc,die_area_um2,135000
+rip_top-eco_bc,excepted_endpoints,1368
+rip_top-eco_bc,exceptions,11
+rip_top-eco_bc,hold_slack_ns,0.00684
+rip_top-eco_bc,max_delays_ns,10.938
+rip_top-eco_bc,period_ns,0.938
+rip_top-eco_bc,power_mw,225.209
+rip_top-eco_bc,setup_slack_ns,0.033085
+rip_top-eco_bc,synth_cells,25200
+rip_top-eco_bc,timed_endpoints,27596
+rip_top-eco_bc,wire_length_um,543275
+rip_top-eco_c,bench_cycles,8285
+rip_top-eco_c,bench_point_rate,1
+rip_top-eco_c,bench_pose_latency,51
+rip_top-eco_c,bench_stall_rate,0.054
+rip_top-eco_c,cell_area_um2,5487.55
+rip_top-eco_c,core_area_um2,132597
+rip_top-eco_c,die_area_um2,135000
+rip_top-eco_c,excepted_endpoints,1364
+rip_top-eco_c,exceptions,11
+rip_top-eco_c,hold_slack_ns,0.006413
+rip_top-eco_c,max_delays_ns,10.938
+rip_top-eco_c,period_ns,0.938
+rip_top-eco_c,power_mw,225.163
+rip_top-eco_c,setup_slack_ns,0.031521
+rip_top-eco_c,synth_cells,24762
+rip_top-eco_c,timed_endpoints,27540
+rip_top-eco_c,wire_length_um,490011
