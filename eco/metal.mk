@@ -17,6 +17,17 @@ ECO_SPARE_TIE     = spare_image_tie_lo
 ECO_TECH_LEF      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_METAL_SCRIPTS = flow/eco_spares.tcl flow/eco_metal.py flow/eco_metal_route.tcl flow/eco_metal_db.tcl
 
+# On the ECO-a partition, ECO a's wires cover the spare group, and with every
+# other wire held the changed nets do not route (layouts ec2 to ec7 in the run
+# table). That revision releases the held nets whose wires cross the group's
+# outline and lie wholly in M1 to M4: they are routed again with the changed
+# nets in M2 to M4. Cells and the layers above M4 stay. A margin of 0.5 um
+# round the outline released 70 nets, ECO a's merge path among them, and cost
+# that path 14 ps (layout ec8); the outline alone releases 37 (layout ec9).
+ECO_c_RELEASE  =
+ECO_ac_RELEASE = --release-group 'spare_image_[0-9]*' --release-margin 0 \
+                 --cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
 # ------------------------------------------------------------------ partition of one revision
 # $(1) revision, $(2) start results folder, $(3) start DEF, $(4) start GDS
 define metal_partition
@@ -57,12 +68,12 @@ $$(ECO_$(1)_WORK)/edited.def: $$(STAMPS)/eco-$(1)-metal.sha
 	    ECO_SPARE_PATTERN='spare_image_[0-9]*' ECO_EDITED_DEF=$$@ \
 	    $$(ROUTER) flow/eco_spares.tcl > $$(@D)/spares.log 2>&1 || { tail -n 20 $$(@D)/spares.log; exit 1; }
 	grep '^eco_spares' $$(@D)/spares.log
-$$(eval $$(call stamp,eco-$(1)-metal,$$(ECO_METAL_PATCH) $(2)/6_final.odb $(3) $$(ECO_METAL_SCRIPTS)))
+$$(eval $$(call stamp,eco-$(1)-metal,$$(ECO_METAL_PATCH) $(2)/6_final.odb $(3) $$(ECO_METAL_SCRIPTS) eco/metal.mk))
 
 # every other net held as special wires, the changed nets routed in M2 to M4
 $$(ECO_$(1)_WORK)/routed.def: $$(ECO_$(1)_WORK)/edited.def
 	python3 flow/eco_metal.py scratch --base $(3) --edited $$< --tech-lef $$(ECO_TECH_LEF) \
-	    --layers $$(ECO_METAL_KEPT) --out $$(@D)/scratch.def --changes $$(@D)/changes.txt
+	    --layers $$(ECO_METAL_KEPT) --out $$(@D)/scratch.def --changes $$(@D)/changes.txt $$(ECO_$(1)_RELEASE)
 	rm -f $$@
 	ECO_SCRATCH_DEF=$$(@D)/scratch.def ECO_METAL_LAYERS=$$(ECO_METAL_LAYERS) ECO_METAL_TIME_LIMIT=$$(ECO_METAL_TIME_LIMIT) \
 	    ECO_METAL_CALLS=$$(ECO_METAL_CALLS) \
@@ -75,7 +86,7 @@ $$(ECO_$(1)_WORK)/routed.def: $$(ECO_$(1)_WORK)/edited.def
 # from which the flow's final report and stream follow
 $$(ECO_$(1)_RESULTS)/6_1_fill.odb: $$(ECO_$(1)_WORK)/routed.def
 	python3 flow/eco_metal.py splice --base $(3) --edited $$(ECO_$(1)_WORK)/edited.def \
-	    --routed $$< --out $$(ECO_$(1)_WORK)/final.def
+	    --routed $$< --out $$(ECO_$(1)_WORK)/final.def --changes $$(ECO_$(1)_WORK)/changes.txt
 	@mkdir -p $$(@D)
 	rm -f $$@
 	ECO_FINAL_DEF=$$(ECO_$(1)_WORK)/final.def ECO_FINAL_DB=$$@ ECO_WORK=$$(ECO_$(1)_WORK) \
@@ -181,7 +192,14 @@ HANDOFF_ECO_C_PART = $(ECO_c_GDS) $(ECO_c_VIEWS) $(ECO_c_NETLIST_FINAL) $(ECO_c_
 HANDOFF_ECO_C_TOP  = $(ECO_c_TOP_GDS) $(ECO_c_TOP_VIEWS) $(CHECK_TOP_NETLIST) $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP_SDC) $(PIN_ORDER_TOP)
 HANDOFF_ECO_BC_TOP = $(ECO_bc_TOP_GDS) $(ECO_bc_TOP_VIEWS) $(ECO_B_NETLIST_FINAL) $(ECO_B_RESULTS)/6_final.spef $(ECO_B_SDC_OUT) $(ECO_B_PINS)
 
-.PHONY: handoff-eco-c handoff-eco-bc
+# The ECO-a-and-c partition with the base top, as the ECO-c one.
+ECO_ac_SDC_OUT     = $(foreach mode,$(HANDOFF_MODES),$(ECO_ac_BUILD)/rip_part_$(mode).sdc)
+ECO_ac_PINS        = $(ECO_ac_BUILD)/rip_part.pins
+ECO_ac_TOP_VIEWS   = $(ECO_ac_TOP_WORK)/rip_top.lef $(foreach corner,slow fast typical,$(ECO_ac_TOP_WORK)/rip_top_$(corner).lib)
+HANDOFF_ECO_AC_PART = $(ECO_ac_GDS) $(ECO_ac_VIEWS) $(ECO_ac_NETLIST_FINAL) $(ECO_ac_RESULTS)/6_final.spef $(ECO_ac_SDC_OUT) $(ECO_ac_PINS)
+HANDOFF_ECO_AC_TOP  = $(ECO_ac_TOP_GDS) $(ECO_ac_TOP_VIEWS) $(CHECK_TOP_NETLIST) $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP_SDC) $(PIN_ORDER_TOP)
+
+.PHONY: handoff-eco-c handoff-eco-ac handoff-eco-bc
 
 $(ECO_c_BUILD)/rip_part_%.sdc: $(ECO_c_RESULTS)/6_final.gds constraints/rip_part.sdc flow/handoff_sdc.tcl
 	HANDOFF_MODE=$* HANDOFF_DB=$(ECO_c_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_c_RESULTS)/6_final.spef \
@@ -203,6 +221,26 @@ $(ECO_c_TOP_WORK)/rip_top_%.lib: $(TOP_RESULTS)/6_final.gds $(ECO_c_VIEWS) flow/
 $(ECO_c_TOP_WORK)/rip_top.lef: $(ECO_c_TOP_WORK)/rip_top_slow.lib
 	@test -s $@
 
+$(ECO_ac_BUILD)/rip_part_%.sdc: $(ECO_ac_RESULTS)/6_final.gds constraints/rip_part.sdc flow/handoff_sdc.tcl
+	HANDOFF_MODE=$* HANDOFF_DB=$(ECO_ac_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_ac_RESULTS)/6_final.spef \
+	    HANDOFF_SDC_SOURCE=$(ECO_ac_SDC) HANDOFF_OUT=$@ \
+	    $(ROUTER) flow/handoff_sdc.tcl > $(@:.sdc=_sdc.log) 2>&1
+	@test -s $@ && ! grep -q 'signoff' $@
+
+$(ECO_ac_PINS): $(ECO_ac_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py $< $@
+
+$(ECO_ac_TOP_WORK)/rip_top_%.lib: $(TOP_RESULTS)/6_final.gds $(ECO_ac_VIEWS) flow/block_views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(ECO_ac_TOP_WORK) VIEW_DESIGN=rip_top VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_SDC) \
+	    VIEW_MACRO_LIBS=$(ECO_ac_BUILD)/rip_part_CORNER.lib \
+	    $(ROUTER) flow/block_views.tcl > $(ECO_ac_TOP_WORK)/views_$*.log 2>&1
+	@test -s $@
+
+$(ECO_ac_TOP_WORK)/rip_top.lef: $(ECO_ac_TOP_WORK)/rip_top_slow.lib
+	@test -s $@
+
 $(ECO_bc_TOP_WORK)/rip_top_%.lib: $(ECO_B_RESULTS)/6_final.gds $(ECO_c_VIEWS) flow/block_views.tcl $(ECO_B_SDC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DIR=$(ECO_bc_TOP_WORK) VIEW_DESIGN=rip_top VIEW_DB=$(ECO_B_RESULTS)/6_final.odb \
@@ -217,6 +255,10 @@ $(ECO_bc_TOP_WORK)/rip_top.lef: $(ECO_bc_TOP_WORK)/rip_top_slow.lib
 handoff-eco-c: $(HANDOFF_ECO_C_PART) $(HANDOFF_ECO_C_TOP)
 	$(call handoff_copy,$(HANDOFF)/eco_c,rip_part,$(HANDOFF_ECO_C_PART))
 	$(call handoff_copy,$(HANDOFF)/eco_c,rip_top,$(HANDOFF_ECO_C_TOP))
+
+handoff-eco-ac: $(HANDOFF_ECO_AC_PART) $(HANDOFF_ECO_AC_TOP)
+	$(call handoff_copy,$(HANDOFF)/eco_ac,rip_part,$(HANDOFF_ECO_AC_PART))
+	$(call handoff_copy,$(HANDOFF)/eco_ac,rip_top,$(HANDOFF_ECO_AC_TOP))
 
 handoff-eco-bc: $(HANDOFF_ECO_C_PART) $(HANDOFF_ECO_BC_TOP)
 	$(call handoff_copy,$(HANDOFF)/eco_bc,rip_part,$(HANDOFF_ECO_C_PART))

@@ -12,9 +12,15 @@ ECO's metal layers, and is routed anew.
 
 splice: put the scratch route's wires of the changed nets into the rewired
 DEF, and check that nothing else differs from the base.
+
+A revision whose other wires cover the spare group may release the held nets
+whose wires cross the group's outline (with a margin) and lie wholly within
+the ECO's layers: they lose their wires too and are routed with the changed
+nets, in the same layers, so that no cell and no layer above them changes.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -186,6 +192,66 @@ def special_wiring(name, header, wiring, widths, rules):
     return f'    - {name} {pins}{use_text}\n      {body} ;\n' if parts else f'    - {name} {pins}{use_text} ;\n'
 
 
+# ------------------------------------------------------------------ group outline
+def read_sizes(lef_paths):
+    """Cell sizes in microns from the cell LEFs."""
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == 'MACRO':
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == 'SIZE' and words[2] == 'BY':
+                    sizes[macro] = (float(words[1]), float(words[3].rstrip(';')))
+    return sizes
+
+
+def group_box(head_lines, pattern, sizes, units):
+    """Outline of the cells whose names match the pattern, in DEF units."""
+    boxes = []
+    for line in section(head_lines, 'COMPONENTS'):
+        match = re.match(r'\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', line)
+        if not match or not fnmatch.fnmatchcase(match.group(1), pattern):
+            continue
+        if match.group(2) not in sizes:
+            sys.exit(f'eco_metal: no size for cell {match.group(2)} of {match.group(1)}')
+        width, height = sizes[match.group(2)]
+        if match.group(5) in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        x, y = int(match.group(3)), int(match.group(4))
+        boxes.append((x, y, x + round(width * units), y + round(height * units)))
+    if not boxes:
+        sys.exit(f'eco_metal: no cell matches {pattern}')
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def def_units(head_lines):
+    for line in head_lines:
+        words = line.split()
+        if words[:3] == ['UNITS', 'DISTANCE', 'MICRONS']:
+            return int(words[3])
+    sys.exit('eco_metal: no UNITS DISTANCE MICRONS line')
+
+
+def crosses(wiring, widths, rule_widths, box):
+    """Routing layers of the wiring, and whether a shape meets the box."""
+    layers = set()
+    meets = False
+    for item in wiring_items(wiring, widths, rule_widths):
+        layers.add(item[1])
+        if item[0] == 'rect':
+            x1, y1, x2, y2 = item[2]
+        else:
+            x1 = x2 = item[3]
+            y1 = y2 = item[4]
+        if x1 <= box[2] and x2 >= box[0] and y1 <= box[3] and y2 >= box[1]:
+            meets = True
+    return layers, meets
+
+
 # ------------------------------------------------------------------ classes of change
 def classify(base, edited):
     """Nets that gained pins only, nets that lost a pin, and new nets."""
@@ -217,11 +283,25 @@ def write_scratch(args):
     # Every changed net is routed anew in the ECO's layers, so its old wires
     # must lie within them, or a layer above would change.
     allowed = set(args.layers.split(','))
+    release_box = None
+    if args.release_group:
+        units = def_units(edited_head)
+        box = group_box(edited_head, args.release_group, read_sizes(args.cell_lef or []), units)
+        margin = round(args.release_margin * units)
+        release_box = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+    released = []
     special = []
     regular = []
     for name in order:
         header, wiring = split_entry(edited[name])
-        if name in gained or name in rerouted or name in new:
+        changed = name in gained or name in rerouted or name in new
+        if release_box and wiring and not changed:
+            rule = re.search(r'NONDEFAULTRULE (\S+)', header)
+            layers, meets = crosses(wiring, widths, rules[rule.group(1)] if rule else {}, release_box)
+            if meets and layers <= allowed and 'USE CLOCK' not in header:
+                released.append(name)
+                changed = True
+        if changed:
             old_layers = sorted(set(re.findall(r'\b(M\d+)\b', wiring)) - allowed)
             if old_layers:
                 sys.exit(f'eco_metal: changed net {name} has wires on {" ".join(old_layers)}, outside the ECO layers')
@@ -258,8 +338,14 @@ def write_scratch(args):
             handle.write(f'rerouted {name}\n')
         for name in new:
             handle.write(f'new {name}\n')
-    print(f'eco_metal: {len(gained)} nets gain pins, {len(rerouted)} are routed again, {len(new)} are new; '
-          f'{len(special)} nets held as special wires')
+        for name in released:
+            handle.write(f'released {name}\n')
+    if release_box:
+        print(f'eco_metal: group {args.release_group} with a margin of {args.release_margin} um: '
+              f'({release_box[0]} {release_box[1]}) ({release_box[2]} {release_box[3]}); '
+              f'{len(released)} held nets over it released')
+    print(f'eco_metal: {len(gained)} nets gain pins, {len(rerouted)} are routed again, {len(new)} are new, '
+          f'{len(released)} are released; {len(special)} nets held as special wires')
 
 
 # ------------------------------------------------------------------ splice
@@ -285,6 +371,12 @@ def splice(args):
         sys.exit('eco_metal: the scratch route changed the cells')
     gained, rerouted, new, _ = classify(base, edited)
     changed = set(gained) | set(rerouted) | set(new)
+    with open(args.changes) as handle:
+        listed = {line.split()[1]: line.split()[0] for line in handle if line.strip()}
+    released = {name for name, kind in listed.items() if kind == 'released'}
+    if set(listed) - released != changed:
+        sys.exit('eco_metal: the list of changes does not match the rewired DEF')
+    changed |= released
     missing = sorted(changed - set(routed))
     if missing:
         sys.exit('eco_metal: not in the scratch route: ' + ' '.join(missing))
@@ -314,7 +406,7 @@ def splice(args):
     out.extend(tail)
     with open(args.out, 'w') as handle:
         handle.writelines(out)
-    print(f'eco_metal: spliced {len(changed)} nets into {args.out}')
+    print(f'eco_metal: spliced {len(changed)} nets ({len(released)} of them released) into {args.out}')
 
 
 # ------------------------------------------------------------------ verify
@@ -359,11 +451,15 @@ def main():
     scratch.add_argument('--out', required=True)
     scratch.add_argument('--changes', required=True)
     scratch.add_argument('--layers', required=True, help='metal layers of the ECO, comma-separated')
+    scratch.add_argument('--release-group', help='release the held nets over the cells of this name pattern')
+    scratch.add_argument('--release-margin', type=float, default=0.0, help='margin around the group, in um')
+    scratch.add_argument('--cell-lef', action='append', help='cell LEF with the group cells\' sizes')
     joined = sub.add_parser('splice')
     joined.add_argument('--base', required=True)
     joined.add_argument('--edited', required=True)
     joined.add_argument('--routed', required=True)
     joined.add_argument('--out', required=True)
+    joined.add_argument('--changes', required=True)
     check = sub.add_parser('verify')
     check.add_argument('--base', required=True)
     check.add_argument('--final', required=True)
