@@ -14,7 +14,7 @@ ECO_COPIES    = $(foreach rev,$(ECO_REVISIONS),build/eco_$(rev)/src/.patched)
 ECO_PATCHES_a  = $(sort $(wildcard eco/a/*.patch))
 ECO_PATCHES_b  = $(sort $(wildcard eco/b/*.patch))
 ECO_PATCHES_c  = $(sort $(wildcard eco/c/*.patch))
-ECO_PATCHES_ac = $(ECO_PATCHES_a) $(ECO_PATCHES_c)
+ECO_PATCHES_ac = $(ECO_PATCHES_a) $(ECO_PATCHES_c) $(sort $(wildcard eco/ac/*.patch))
 ECO_PATCHES_bc = $(ECO_PATCHES_b) $(ECO_PATCHES_c)
 
 .PHONY: $(addprefix eco-src-,$(ECO_REVISIONS)) $(addprefix bench-eco-,$(ECO_REVISIONS))
