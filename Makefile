@@ -174,8 +174,9 @@ SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signo
                   report-clock-top-eco-a report-clock-top-eco-b check-ir-top-eco-a check-ir-top-eco-b \
                   prove-top-final prove-eco-a prove-eco-b \
                   signoff-eco-c signoff-eco-c-top signoff-eco-bc-top signoff-eco-ac signoff-eco-ac-top \
-                  bench-eco-c-base check-flat-timing-eco-c check-flat-timing-eco-bc \
-                  report-clock-top-eco-c report-clock-top-eco-bc check-ir-top-eco-c check-ir-top-eco-bc \
+                  bench-eco-c-base check-flat-timing-eco-c check-flat-timing-eco-ac check-flat-timing-eco-bc \
+                  report-clock-top-eco-c report-clock-top-eco-ac report-clock-top-eco-bc \
+                  check-ir-top-eco-c check-ir-top-eco-ac check-ir-top-eco-bc \
                   prove-eco-c prove-eco-ac
 
 .PHONY: signoff

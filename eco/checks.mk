@@ -60,10 +60,12 @@ check-ir-top-eco-b: $(ECO_B_ACTIVITY) $(ECO_B_RESULTS)/6_final.gds $(PART_BUILD)
 # ECO c's drop term, in each of the four partitions
 ECO_C_THROUGH = $(foreach part,0 1 2 3,u_part$(part)/spare_image_8/Y)
 
-# The base top with four ECO-c partitions, and the ECO-b top with four ECO-c
-# partitions and its patched constraints.
-.PHONY: check-flat-timing-eco-c check-flat-timing-eco-bc report-clock-top-eco-c report-clock-top-eco-bc \
-        check-ir-top-eco-c check-ir-top-eco-bc
+# The base top with four ECO-c partitions, the base top with four ECO-a-and-c
+# partitions, and the ECO-b top with four ECO-c partitions and its patched
+# constraints.
+.PHONY: check-flat-timing-eco-c check-flat-timing-eco-ac check-flat-timing-eco-bc \
+        report-clock-top-eco-c report-clock-top-eco-ac report-clock-top-eco-bc \
+        check-ir-top-eco-c check-ir-top-eco-ac check-ir-top-eco-bc
 
 $(call SIGNOFF_PARASITICS,rip_part-eco_c)/%.spef: $(ECO_c_DEF)
 	$(SIGNOFF_SPEF_STALE)
@@ -74,11 +76,24 @@ $(call SIGNOFF_PARASITICS,rip_top-eco_c)/%.spef: $(TOP_WORK)/rip_top_final.def
 $(call SIGNOFF_PARASITICS,rip_top-eco_bc)/%.spef: $(ECO_B_DEF)
 	$(SIGNOFF_SPEF_STALE)
 
+$(call SIGNOFF_PARASITICS,rip_part-eco_ac)/%.spef: $(ECO_ac_DEF)
+	$(SIGNOFF_SPEF_STALE)
+
+$(call SIGNOFF_PARASITICS,rip_top-eco_ac)/%.spef: $(TOP_WORK)/rip_top_final.def
+	$(SIGNOFF_SPEF_STALE)
+
 check-flat-timing-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_c \
 	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
 	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_c)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_c)/CORNER.spef)' \
+	    FLAT_SDC=constraints/rip_top.sdc
+
+check-flat-timing-eco-ac: $(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)
+	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_ac \
+	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
+	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)' \
+	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_ac)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_ac)/CORNER.spef)' \
 	    FLAT_SDC=constraints/rip_top.sdc
 
 check-flat-timing-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC)
@@ -92,6 +107,12 @@ report-clock-top-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)
 	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_c \
 	    CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)' \
 	    CLOCK_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_c_RESULTS)/6_final.spef)' \
+	    CLOCK_SDC=constraints/rip_top.sdc
+
+report-clock-top-eco-ac: $(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)
+	$(MAKE) --no-print-directory report-clock-top CLOCK_DIR=$(CHECKS)/clock_eco_ac \
+	    CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)' \
+	    CLOCK_PARASITICS='- $(CHECK_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(ECO_ac_RESULTS)/6_final.spef)' \
 	    CLOCK_SDC=constraints/rip_top.sdc
 
 report-clock-top-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC)
@@ -108,8 +129,30 @@ check-ir-top-eco-c: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_c_B
 	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \
 	    TOP_IR_PART_LIB=$(ECO_c_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_c/report.json
 
+check-ir-top-eco-ac: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_ac_BUILD)/rip_part_typical.lib
+	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_ac \
+	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
+	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \
+	    TOP_IR_PART_LIB=$(ECO_ac_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_ac/report.json
+
 check-ir-top-eco-bc: $(ECO_B_ACTIVITY) $(ECO_B_RESULTS)/6_final.gds $(ECO_c_BUILD)/rip_part_typical.lib $(ECO_B_SDC)
 	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_bc \
 	    TOP_IR_ACTIVITY=$(ECO_B_ACTIVITY) TOP_IR_DB=$(ECO_B_TOP_DB) \
 	    TOP_IR_SPEF=$(ECO_B_TOP_SPEF) TOP_IR_SDC=$(ECO_B_SDC) \
 	    TOP_IR_PART_LIB=$(ECO_c_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_c/report.json
+
+# ------------------------------------------------------------------ ECO c: pictures
+# The changed shapes of M1 to M4 and V1 to V3 against the start's stream, over
+# the window that holds every changed net (flow/eco_masks_image.py).
+ECO_C_IMAGE_WINDOW = 46,52,106,97
+
+.PHONY: image-eco-c image-eco-ac
+
+image-eco-c: $(ECO_c_BUILD)/rip_part_eco_c.png
+image-eco-ac: $(ECO_ac_BUILD)/rip_part_eco_ac.png
+
+$(ECO_c_BUILD)/rip_part_eco_c.png: $(PART_GDS) $(ECO_c_GDS) flow/eco_masks_image.py
+	$(PYTHON_EXE) flow/eco_masks_image.py $(PART_GDS) $(ECO_c_GDS) $(ECO_C_IMAGE_WINDOW) $@
+
+$(ECO_ac_BUILD)/rip_part_eco_ac.png: $(ECO_A_GDS) $(ECO_ac_GDS) flow/eco_masks_image.py
+	$(PYTHON_EXE) flow/eco_masks_image.py $(ECO_A_GDS) $(ECO_ac_GDS) $(ECO_C_IMAGE_WINDOW) $@
