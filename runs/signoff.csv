@@ -33,6 +33,23 @@ rip_part-eco_a,setup_slack_ns,0.027546
 rip_part-eco_a,synth_cells,29433
 rip_part-eco_a,timed_endpoints,22756
 rip_part-eco_a,wire_length_um,228001
+rip_part-eco_ac,bench_cycles,8285
+rip_part-eco_ac,bench_point_rate,1
+rip_part-eco_ac,bench_pose_latency,51
+rip_part-eco_ac,bench_stall_rate,0.054
+rip_part-eco_ac,cell_area_um2,4849.96
+rip_part-eco_ac,core_area_um2,13894
+rip_part-eco_ac,die_area_um2,23215.2
+rip_part-eco_ac,excepted_endpoints,312
+rip_part-eco_ac,exceptions,6
+rip_part-eco_ac,hold_slack_ns,0.003954
+rip_part-eco_ac,max_delays_ns,10.938
+rip_part-eco_ac,period_ns,0.938
+rip_part-eco_ac,power_mw,50.7495
+rip_part-eco_ac,setup_slack_ns,0.027546
+rip_part-eco_ac,synth_cells,28372
+rip_part-eco_ac,timed_endpoints,22756
+rip_part-eco_ac,wire_length_um,228883
 rip_part-eco_c,bench_cycles,8285
 rip_part-eco_c,bench_point_rate,1
 rip_part-eco_c,bench_pose_latency,51
@@ -84,6 +101,23 @@ rip_top-eco_a,setup_slack_ns,0.031919
 rip_top-eco_a,synth_cells,24762
 rip_top-eco_a,timed_endpoints,27540
 rip_top-eco_a,wire_length_um,490011
+rip_top-eco_ac,bench_cycles,8285
+rip_top-eco_ac,bench_point_rate,1
+rip_top-eco_ac,bench_pose_latency,51
+rip_top-eco_ac,bench_stall_rate,0.054
+rip_top-eco_ac,cell_area_um2,5487.55
+rip_top-eco_ac,core_area_um2,132597
+rip_top-eco_ac,die_area_um2,135000
+rip_top-eco_ac,excepted_endpoints,1364
+rip_top-eco_ac,exceptions,11
+rip_top-eco_ac,hold_slack_ns,0.006415
+rip_top-eco_ac,max_delays_ns,10.938
+rip_top-eco_ac,period_ns,0.938
+rip_top-eco_ac,power_mw,225.191
+rip_top-eco_ac,setup_slack_ns,0.031639
+rip_top-eco_ac,synth_cells,24762
+rip_top-eco_ac,timed_endpoints,27540
+rip_top-eco_ac,wire_length_um,490011
 rip_top-eco_b,bench_cycles,8285
 rip_top-eco_b,bench_point_rate,1
 rip_top-eco_b,bench_pose_latency,51
