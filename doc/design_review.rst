@@ -287,5 +287,7 @@ findings, and the test or run that covers each, are listed below.
      - Medium
      - The same change is applied to the ECO-a partition, and the tops of
        every combination that ships are signed off.
-     - ``rip_top-eco_c``, ``rip_top-eco_bc``; the ECO-a combination is open
+     - ``rip_part-eco_c``, ``rip_top-eco_c``, ``rip_part-eco_ac``,
+       ``rip_top-eco_ac``, ``rip_top-eco_bc``; on the ECO-a partition the
+       change routes only with the 37 nets over the spare group routed again
        (Narew-RIP Integration Notes, section 7)

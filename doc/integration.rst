@@ -289,10 +289,12 @@ to every later frame, until the covering knot is stored and the request issues
 testbench covers this in its commit-wait case.
 
 ECO c is a metal-only change of the partition. No cell is added, removed,
-moved or resized, and only the wires and vias of the 23 nets whose pins it
-moves are drawn anew. The masks that it changes are M1, V1, M2, V2, M3, V3 and
-M4. V4 and every mask above it, and every base layer, are those of the base
-partition. ECO c is chosen once integration confirms that the sensor's cover
+moved or resized. On the base partition only the wires and vias of the 23 nets
+whose pins it moves are drawn anew. On the ECO-a partition, whose wires cover
+the spare group, 37 further nets that cross the group and lie wholly in M1 to
+M4 are drawn anew with them. In both revisions the masks that change are M1,
+V1, M2, V2, M3, V3 and M4; V4 and every mask above it, and every base layer,
+are those of the partition that the change starts from. ECO c is chosen once integration confirms that the sensor's cover
 window lies within 64 mm of its origin. A combination is chosen by the approvals
 that it needs, as follows.
 
@@ -304,15 +306,30 @@ ECO a               ECO a       base        ``rip_part-eco_a``, ``rip_top-eco_a`
 ECO b               base        ECO b       ``rip_part``, ``rip_top-eco_b``
 ECO c               ECO c       base        ``rip_part-eco_c``, ``rip_top-eco_c``
 ECO b and ECO c     ECO c       ECO b       ``rip_part-eco_c``, ``rip_top-eco_bc``
-ECO a and ECO c     open        base        none yet
+ECO a and ECO c     ECO a, c    base        ``rip_part-eco_ac``, ``rip_top-eco_ac``
 ==================  ==========  ==========  ============================================
 
-ECO c could not yet be made on the ECO-a partition. ECO a's wires run over the
-spare group (82 nets on M2 over the group, against 41 in the base), and with
-every other wire held the router left 153 violations in M2 to M4, and 37 with
-M1 and M5 as well. Note also that ECO a's replacement rule at range codes below
-2 cannot be reached once ECO c drops those points, and the ECO-a testbench's
-margin run still expects such points to be written.
+All three ECOs together have no sign-off run and are not offered: ECO b with
+the ECO-a-and-c partition would need a combination of its own.
+
+The masks that ECO c changes, in shapes removed and added against the
+partition that it starts from, are below (``runs/eco_c.rst``).
+
+========  ======================  ======================
+Mask      On the base partition   On the ECO-a partition
+========  ======================  ======================
+M1        27 and 37               89 and 97
+V1        27 and 37               89 and 97
+M2        122 and 244             485 and 887
+V2        34 and 110              180 and 427
+M3        70 and 601              419 and 1,441
+V3        3 and 276               61 and 476
+M4        5 and 421               105 and 743
+========  ======================  ======================
+
+With ECO c, ECO a's replacement rule at range codes below 2 cannot be
+reached, since those points are dropped first; the combination's testbench
+covers the rule at the lowest codes kept, 8 to 11.
 
 7.1  Spare cells
 ~~~~~~~~~~~~~~~~
@@ -321,19 +338,19 @@ Each level has one group of 22 spare cells and a tie-low cell, placed after
 global placement beside the logic that a later change is most likely to touch.
 The spares before and after ECO c are listed below.
 
-==================  ===========================  ======  ======  ======
-Group               Cells                        Before  Used    Left
-==================  ===========================  ======  ======  ======
-``spare_image_*``   NAND2x1                      4       4       0
-(partition, beside  NOR2x1                       4       3       1
-the image update)   AND2x2                       2       2       0
-                    AO22x1                       2       1       1
-                    AOI22x1, XOR2x1, OR2x2,      10      0       10
-                    INVx2, BUFx2 (2 each)
-``spare_arbiter_*`` the same mix                 22      0       22
+===================  ===========================  ======  ======  ======
+Group                Cells                        Before  Used    Left
+===================  ===========================  ======  ======  ======
+``spare_image_*``    NAND2x1                      4       4       0
+(partition, beside   NOR2x1                       4       3       1
+the image update)    AND2x2                       2       2       0
+                     AO22x1                       2       1       1
+                     AOI22x1, XOR2x1, OR2x2,      10      0       10
+                     INVx2, BUFx2 (2 each)
+``spare_arbiter_*``  the same mix                 22      0       22
 (top, beside the
 arbiter)
-==================  ===========================  ======  ======  ======
+===================  ===========================  ======  ======  ======
 
 The 12 spares left in the partition can still carry a change of about three
 gates, such as a gating term on an existing signal, a polarity fix, an XOR of
@@ -342,7 +359,8 @@ field, because no NAND2 and one NOR2 are left. The top's group is untouched.
 For the next base revision, a group of 22 cells in a partition of about 28,000
 cells (0.08 %) is thin: ECO c alone took 10 of them. The group also needs
 routing room over it, since the wires of a later functional ECO can close its
-pins, as ECO a's did.
+pins, as ECO a's did: on the ECO-a partition the change routed only once the
+37 nets over the group were routed again with it.
 
 ------------------------
 8  Restrictions

@@ -896,6 +896,7 @@ Merge-loop slack, base          100 ps or more    153.6 ps (p6)
 Moved cells, ECO a              2 % or less       0 of 32,821 (m3)
 Moved cells, ECO b              2 % or less       0 of 38,868 (eb8)
 Moved cells, ECO c              0                 0 of 32,821 (ec1)
+Moved cells, ECO a with ECO c   0                 0 of 32,821 (ec9)
 ==============================  ================  ================
 
 12.2  ECO a (partition)
@@ -944,7 +945,10 @@ CORDIC pipelines then end at z = 290,924.
 
 ECO c is made after the base layers are fixed. No cell is added, removed or
 moved, and the spare-cell group beside the image-update logic is wired in the
-masks up to M4. The same change is applied to the base partition and to the
+masks up to M4. Only the nets whose pins change are routed, except where
+another revision's wires cover the group: there the nets that cross the
+group's outline and lie wholly in M1 to M4 are routed again with them, and
+every layer above M4 stays. The same change is applied to the base partition and to the
 ECO-a partition, since ECO a touches neither the cell map nor the spare cells,
 and every combination that ships is signed off. The table below gives the
 combinations.

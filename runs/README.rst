@@ -10,56 +10,67 @@ Slack is at SS with extracted or estimated parasitics as the stage allows, hold
 at FF. Overflow is global-route overflow in tracks, DRC the router's violation
 count, area the standard-cell area.
 
-======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
-Run     Level       Stage reached                  WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Commit
-======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
-p1      rip_part    global placement               -0.2       -0.2       -11.8 [1]  n/a       n/a    4,369 [2]    e423884
-p2      rip_part    detailed route, first          n/a        n/a        n/a        1         334    4,830        29b9fc8 [3]
-p3      rip_part    detailed route, GDS, views     +21.6      0          +3.8       1         0      4,830        29b9fc8
-s1      rip_part    whole sign-off                 +18.1      0          +5.8       n/a       0      4,816        29b9fc8
-p4      rip_part    GDS at 184.2 x 126 um          +17.7      0          +4.5       1         0      4,878        acb9d43
-s2      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        acb9d43
-p5      rip_part    rebuilt to GDS and views       +17.7      0          +4.5       1         0      4,878        c788b4e
-s3      rip_part    whole sign-off, record fails   +28.7      0          +4.3       n/a       0      4,826        c788b4e
-s4      rip_part    whole sign-off, PASS           +28.7      0          +4.3       n/a       0      4,826        2696084
-t1      rip_top     detailed placement             -32.0      -32.0      n/a        n/a       n/a    4,515 [4]    8dafbe9
-t2      rip_top     routed, ECO, GDS               +3.3       0          +2.65      2         0      5,978 [4]    8dafbe9
-ts1     rip_top     whole sign-off, stopped [5]    n/a        n/a        n/a        n/a       n/a    n/a          6f0a52f
-t3      rip_top     routed, ECO, GDS               +18.2      0          +6.2       1         0      5,964 [4]    6433e2d
-ts2     rip_top     whole sign-off, FAIL [6]       +20.5      0          +0.7       n/a       0      5,765        69e67c8
-t4      rip_top     whole sign-off, stopped [7]    -73.3      -172.6     n/a        n/a       n/a    5,765        15ab5f3
-m1      both        make signoff, clean clone [8]  +20.5      0          +0.7       1         0      5,765        a861262
-p6      rip_part    spare cells, GDS, views        +20.6      0          +4.1       1         0      4,840        9b05449
-s5      rip_part    whole sign-off, PASS           +27.5      0          +4.0       n/a       0      4,840        9b05449
-t5      rip_top     chains in RTL, clock, GDS      +22.8      0          +9.6       1         0      5,685 [4]    4e1c3f6
-ts3     rip_top     whole sign-off, FAIL on IR     +27.9      0          +8.1       n/a       0      n/a          5bd15db
-t6      rip_top     M7 pitch 5.4 um, GDS           +26.0      0          +10.2      n/a       0      n/a          4c20f46
-ts4     rip_top     whole sign-off, PASS           +31.5      0          +6.6       n/a       0      n/a          75ad2e4
-m2      both        make signoff, release, PASS    +27.5 [9]  0          +4.0 [9]   n/a       0      4,840 [9]    78cd586
-ea1     rip_part    ECO a on the frozen partition  +20.6      0          +4.1       n/a       0      4,850        2e78675
-sa1     rip_part    ECO a, sign-off, release PASS  +27.5      0          +4.0       n/a       0      4,850        2e78675
-tsa1    rip_top     ECO a top, sign-off, release   +31.9      0          +6.3       n/a       0      n/a          30e4d8a
-eb1     rip_top     ECO b, no padding              n/a        n/a        n/a        n/a       2,327  n/a          2e78675
-eb2     rip_top     ECO b, padding 2 sites         n/a        n/a        n/a        n/a       988    n/a          2e78675 [10]
-eb3     rip_top     ECO b, padding 4 sites         -15.1      -15.1      +10.2      n/a       0      n/a          52b6dc1
-eb4     rip_top     ECO b, repair and skew         +1.2       0          +4.3       n/a       0      n/a          30e4d8a
-tsb1    rip_top     ECO b top, sign-off, release   +19.8      0          +3.6       n/a       0      n/a          30e4d8a
-m3      all five    make signoff, release, PASS    +19.8[11]  0          +3.6[11]   n/a       0      n/a          2e9986e
-fm3     rip_top     flat timing, ECO b, on m3      +1.2       0          +4.3       n/a       n/a    n/a          b70076c
-eb5     rip_top     ECO b patch, padding 4         -90.6      n/a        +10.2      n/a       0      n/a          5da2ca9 [12]
-eb6     rip_top     ECO b, 120 ps at placement     -82.0      n/a        +10.2      3,841     0      n/a          5da2ca9 [12]
-eb6r    rip_top     eb6, repair without fill       +0.8       0          +10.2      3,841     0      n/a          5da2ca9 [12]
-eb7     rip_top     eb6, repair with 40 ps         -19.9      n/a        +10.2      3,841     0      n/a          5da2ca9 [12]
-eb8     rip_top     ECO b, padding 12, 100 ps      +17.0      0          +10.2      410       0      n/a          5da2ca9
-tsb2    rip_top     ECO b top, sign-off, release   +33.1      0          +7.0       n/a       0      n/a          5da2ca9
-m4      all five    make signoff, release, PASS    +27.5[13]  0          +4.0[13]   n/a       0      n/a          5da2ca9
-ec1     rip_part    ECO c, metal-only, M2 to M4    +20.6[14]  0          +4.1[14]   0         0      4,840        78c9923
-tsc1    rip_part    ECO c sign-off, release, FAIL  +27.5      0          +4.0       n/a       0      4,840        78c9923
-tsc2    rip_part    ECO c sign-off, record, PASS   +27.5      0          +4.0       n/a       0      4,840        78c9923
-tstc1   rip_top     base top, ECO c, record, PASS  +31.5      0          +6.4       n/a       0      n/a          78c9923
-tstbc1  rip_top     ECO-b top, ECO c, record, PASS +33.1      0          +6.8       n/a       0      n/a          78c9923
-ec2-7   rip_part    ECO a with c, metal-only       n/a        n/a        n/a        n/a       37-153 n/a          78c9923
-======  ==========  =============================  =========  =========  =========  ========  =====  ===========  ==========
+======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
+Run     Level       Stage reached                     WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)   Commit
+======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
+p1      rip_part    global placement                  -0.2       -0.2       -11.8 [1]  n/a       n/a     4,369 [2]    e423884
+p2      rip_part    detailed route, first             n/a        n/a        n/a        1         334     4,830        29b9fc8 [3]
+p3      rip_part    detailed route, GDS, views        +21.6      0          +3.8       1         0       4,830        29b9fc8
+s1      rip_part    whole sign-off                    +18.1      0          +5.8       n/a       0       4,816        29b9fc8
+p4      rip_part    GDS at 184.2 x 126 um             +17.7      0          +4.5       1         0       4,878        acb9d43
+s2      rip_part    whole sign-off, PASS              +28.7      0          +4.3       n/a       0       4,826        acb9d43
+p5      rip_part    rebuilt to GDS and views          +17.7      0          +4.5       1         0       4,878        c788b4e
+s3      rip_part    whole sign-off, record fails      +28.7      0          +4.3       n/a       0       4,826        c788b4e
+s4      rip_part    whole sign-off, PASS              +28.7      0          +4.3       n/a       0       4,826        2696084
+t1      rip_top     detailed placement                -32.0      -32.0      n/a        n/a       n/a     4,515 [4]    8dafbe9
+t2      rip_top     routed, ECO, GDS                  +3.3       0          +2.65      2         0       5,978 [4]    8dafbe9
+ts1     rip_top     whole sign-off, stopped [5]       n/a        n/a        n/a        n/a       n/a     n/a          6f0a52f
+t3      rip_top     routed, ECO, GDS                  +18.2      0          +6.2       1         0       5,964 [4]    6433e2d
+ts2     rip_top     whole sign-off, FAIL [6]          +20.5      0          +0.7       n/a       0       5,765        69e67c8
+t4      rip_top     whole sign-off, stopped [7]       -73.3      -172.6     n/a        n/a       n/a     5,765        15ab5f3
+m1      both        make signoff, clean clone [8]     +20.5      0          +0.7       1         0       5,765        a861262
+p6      rip_part    spare cells, GDS, views           +20.6      0          +4.1       1         0       4,840        9b05449
+s5      rip_part    whole sign-off, PASS              +27.5      0          +4.0       n/a       0       4,840        9b05449
+t5      rip_top     chains in RTL, clock, GDS         +22.8      0          +9.6       1         0       5,685 [4]    4e1c3f6
+ts3     rip_top     whole sign-off, FAIL on IR        +27.9      0          +8.1       n/a       0       n/a          5bd15db
+t6      rip_top     M7 pitch 5.4 um, GDS              +26.0      0          +10.2      n/a       0       n/a          4c20f46
+ts4     rip_top     whole sign-off, PASS              +31.5      0          +6.6       n/a       0       n/a          75ad2e4
+m2      both        make signoff, release, PASS       +27.5 [9]  0          +4.0 [9]   n/a       0       4,840 [9]    78cd586
+ea1     rip_part    ECO a on the frozen partition     +20.6      0          +4.1       n/a       0       4,850        2e78675
+sa1     rip_part    ECO a, sign-off, release PASS     +27.5      0          +4.0       n/a       0       4,850        2e78675
+tsa1    rip_top     ECO a top, sign-off, release      +31.9      0          +6.3       n/a       0       n/a          30e4d8a
+eb1     rip_top     ECO b, no padding                 n/a        n/a        n/a        n/a       2,327   n/a          2e78675
+eb2     rip_top     ECO b, padding 2 sites            n/a        n/a        n/a        n/a       988     n/a          2e78675 [10]
+eb3     rip_top     ECO b, padding 4 sites            -15.1      -15.1      +10.2      n/a       0       n/a          52b6dc1
+eb4     rip_top     ECO b, repair and skew            +1.2       0          +4.3       n/a       0       n/a          30e4d8a
+tsb1    rip_top     ECO b top, sign-off, release      +19.8      0          +3.6       n/a       0       n/a          30e4d8a
+m3      all         five make signoff, release, PASS  +19.8[11]  0          +3.6[11]   n/a       0       n/a          2e9986e
+fm3     rip_top     flat timing, ECO b, on m3         +1.2       0          +4.3       n/a       n/a     n/a          b70076c
+eb5     rip_top     ECO b patch, padding 4            -90.6      n/a        +10.2      n/a       0       n/a          5da2ca9 [12]
+eb6     rip_top     ECO b, 120 ps at placement        -82.0      n/a        +10.2      3,841     0       n/a          5da2ca9 [12]
+eb6r    rip_top     eb6, repair without fill          +0.8       0          +10.2      3,841     0       n/a          5da2ca9 [12]
+eb7     rip_top     eb6, repair with 40 ps            -19.9      n/a        +10.2      3,841     0       n/a          5da2ca9 [12]
+eb8     rip_top     ECO b, padding 12, 100 ps         +17.0      0          +10.2      410       0       n/a          5da2ca9
+tsb2    rip_top     ECO b top, sign-off, release      +33.1      0          +7.0       n/a       0       n/a          5da2ca9
+m4      all         five make signoff, release, PASS  +27.5[13]  0          +4.0[13]   n/a       0       n/a          5da2ca9
+ec1     rip_part    ECO c, metal-only, M2 to M4       +20.6[14]  0          +4.1[14]   0         0       4,840        78c9923
+tsc1    rip_part    ECO c sign-off, release, FAIL     +27.5      0          +4.0       n/a       0       4,840        78c9923
+tsc2    rip_part    ECO c sign-off, record, PASS      +27.5      0          +4.0       n/a       0       4,840        78c9923
+tstc1   rip_top     base top, ECO c, record, PASS     +31.5      0          +6.4       n/a       0       n/a          78c9923
+tstbc1  rip_top     ECO-b top, ECO c, rec., PASS      +33.1      0          +6.8       n/a       0       n/a          78c9923
+ec2-7   rip_part    ECO a with c, metal-only          n/a        n/a        n/a        n/a       37-153  n/a          78c9923
+ec8     rip_part    ECO a with c, 70 released         +10.8[14]  0          +4.1[14]   0         0       4,850        3a51f1f[15]
+tsac0   rip_part    ECO a with c, stopped             n/a        n/a        n/a        n/a       n/a     n/a          3a51f1f[15]
+ec9     rip_part    ECO a with c, 37 released         +20.6[14]  0          +4.1[14]   0         0       4,850        3a51f1f
+tsac1   rip_part    ECO a with c, record, PASS        +27.5      0          +4.0       n/a       0       4,850        dce4b89
+tstac1  rip_top     base top, ECO a+c, rec., PASS     +31.6      0          +6.4       n/a       0       n/a          dce4b89
+rsc1    rip_part    ECO c sign-off, release, PASS     +27.5      0          +4.0       n/a       0       4,840        9e7b634
+rsc2    rip_part    ECO c sign-off, release, PASS     +27.5      0          +4.0       n/a       0       4,840        dce4b89[16]
+rsac1   rip_part    ECO a with c, release, PASS       +27.5      0          +4.0       n/a       0       4,850        dce4b89
+rstc1   rip_top     base top, ECO c, rel., PASS       +31.5      0          +6.4       n/a       0       n/a          dce4b89
+rstac1  rip_top     base top, ECO a+c, rel., PASS     +31.6      0          +6.4       n/a       0       n/a          dce4b89
+rstbc1  rip_top     ECO-b top, ECO c, rel., PASS      +33.1      0          +6.8       n/a       0       n/a          dce4b89
+======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
 counted as scan flops. [3] The run used the stock register-file abstract; the
@@ -77,7 +88,10 @@ level and revision runs, that of the ECO-b top; each is in its record.
 eb8; the flow's own timing on its extraction (``runs/eco_b.rst``).
 [13] The lowest of the five level and revision runs, that of the partition;
 the ECO-b top reads +33.1 ps and +7.0 ps.
-[14] The flow's own timing on its extraction, equal to the base's.
+[14] The flow's own timing on its extraction; ec1 and ec9 equal their
+start's. [15] Settings of the working tree before that commit, which holds
+those of ec9 (``runs/eco_c.rst``, section 3). [16] The working tree before
+that commit, with the same sign-off inputs but for the pending list.
 
 2  Records
 ==========
@@ -101,7 +115,7 @@ the ECO-b top reads +33.1 ps and +7.0 ps.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
 * ``check_guards.rst``: guards of the clock report and the top IR check against inputs of another layout or workload.
-* ``eco_c.rst``: ECO c, the metal-only change with the partition's spare cells (ec1, tsc1, tsc2, tstc1, tstbc1), and the ECO-a partition on which it does not yet route (ec2 to ec7).
+* ``eco_c.rst``: ECO c, the metal-only change with the partition's spare cells (ec1, tsc1, tsc2, tstc1, tstbc1, rsc1, rsc2), the ECO-a partition on which it routes only with the nets over the spare group released (ec2 to ec9, tsac0, tsac1, tstac1, rsac1), and the release-bar runs of each new combination (rstc1, rstac1, rstbc1).
 
 3  Release 1.0
 ==============
