@@ -70,6 +70,7 @@ rsac1   rip_part    ECO a with c, release, PASS       +27.5      0          +4.0
 rstc1   rip_top     base top, ECO c, rel., PASS       +31.5      0          +6.4       n/a       0       n/a          dce4b89
 rstac1  rip_top     base top, ECO a+c, rel., PASS     +31.6      0          +6.4       n/a       0       n/a          dce4b89
 rstbc1  rip_top     ECO-b top, ECO c, rel., PASS      +33.1      0          +6.8       n/a       0       n/a          dce4b89
+m5c     all         ECO-c half, clean, rel., PASS     +27.5[17]  0          +3.95[17]  n/a       0       n/a          e137be9
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -92,6 +93,9 @@ the ECO-b top reads +33.1 ps and +7.0 ps.
 start's. [15] Settings of the working tree before that commit, which holds
 those of ec9 (``runs/eco_c.rst``, section 3). [16] The working tree before
 that commit, with the same sign-off inputs but for the pending list.
+[17] The lowest of the five configurations, each ECO-c partition; the tops
+read +31.5 to +33.1 ps and +6.4 to +6.8 ps. Not the release run: the ECO-c
+half of ``make signoff`` only (``make_signoff_m5c.rst``, section 4).
 
 2  Records
 ==========
@@ -116,6 +120,7 @@ that commit, with the same sign-off inputs but for the pending list.
 * ``correlation.rst``: flat timing against sign-off on the m3 build, path by path, and the fix of the flat check.
 * ``check_guards.rst``: guards of the clock report and the top IR check against inputs of another layout or workload.
 * ``eco_c.rst``: ECO c, the metal-only change with the partition's spare cells (ec1, tsc1, tsc2, tstc1, tstbc1, rsc1, rsc2), the ECO-a partition on which it routes only with the nets over the spare group released (ec2 to ec9, tsac0, tsac1, tstac1, rsac1), and the release-bar runs of each new combination (rstc1, rstac1, rstbc1).
+* ``make_signoff_m5c.rst``: every ECO-c combination and the builds it needs, from a clean checkout of e137be9 with the release bars, all PASS; why the whole release run was not made.
 
 3  Release 1.0
 ==============

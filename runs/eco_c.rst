@@ -368,7 +368,12 @@ These are not the release run: ``make signoff SIGNOFF_FLAGS=--release`` from
 a clean checkout with an empty build folder, every level, revision and
 combination in one run, has not been made. On this machine release 1.1 alone
 took 3 h 14 min (m3) and 3 h 26 min (m4); the five runs above and their
-builds, own checks and proofs add about three hours.
+builds, own checks and proofs add about three hours. Run m5c later ran these
+five configurations again, with every build they need, from a clean checkout
+of e137be9 with an empty build folder and the release bars, in 3 h 38 min:
+all SIGNOFF PASS with the same figures, every own check and proof passing,
+and every layout with the SHA-256 of its run here (Run m5c: the ECO-c
+combinations from a clean checkout, with the release bars).
 
 5  Hand-off
 ===========
