@@ -6,8 +6,10 @@
 # The frozen sources stay as they are, and the patches are applied to a copy in
 # build/eco_REV/src, which is rebuilt when a source or a patch changes. The
 # combinations ac (ECO a with ECO c) and bc (ECO b with ECO c) apply the
-# patches of both, ECO c's last.
-ECO_REVISIONS = a b c ac bc
+# patches of both, ECO c's last. ECO b's testbench patch does not apply over
+# ECO a's, so the combinations ab and abc take ECO b's RTL patch alone and a
+# testbench patch of their own, written over ECO a's and ECO a-and-c's.
+ECO_REVISIONS = a b c ac bc ab abc
 ECO_COPIED    = rtl tb designs constraints
 ECO_INPUTS    = $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_COPIES    = $(foreach rev,$(ECO_REVISIONS),build/eco_$(rev)/src/.patched)
@@ -16,6 +18,8 @@ ECO_PATCHES_b  = $(sort $(wildcard eco/b/*.patch))
 ECO_PATCHES_c  = $(sort $(wildcard eco/c/*.patch))
 ECO_PATCHES_ac = $(ECO_PATCHES_a) $(ECO_PATCHES_c) $(sort $(wildcard eco/ac/*.patch))
 ECO_PATCHES_bc = $(ECO_PATCHES_b) $(ECO_PATCHES_c)
+ECO_PATCHES_ab  = $(ECO_PATCHES_a) eco/b/rtl.patch $(sort $(wildcard eco/ab/*.patch))
+ECO_PATCHES_abc = $(ECO_PATCHES_ac) eco/b/rtl.patch $(sort $(wildcard eco/abc/*.patch))
 
 .PHONY: $(addprefix eco-src-,$(ECO_REVISIONS)) $(addprefix bench-eco-,$(ECO_REVISIONS))
 
