@@ -67,37 +67,25 @@ ECO_C_THROUGH = $(foreach part,0 1 2 3,u_part$(part)/spare_image_8/Y)
         report-clock-top-eco-c report-clock-top-eco-ac report-clock-top-eco-bc \
         check-ir-top-eco-c check-ir-top-eco-ac check-ir-top-eco-bc
 
-$(call SIGNOFF_PARASITICS,rip_part-eco_c)/%.spef: $(ECO_c_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_top-eco_c)/%.spef: $(TOP_WORK)/rip_top_final.def
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_top-eco_bc)/%.spef: $(ECO_B_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_part-eco_ac)/%.spef: $(ECO_ac_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_top-eco_ac)/%.spef: $(TOP_WORK)/rip_top_final.def
-	$(SIGNOFF_SPEF_STALE)
-
-check-flat-timing-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)
+check-flat-timing-eco-c: $(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL) $(TOP_WORK)/rip_top_final.def $(ECO_c_DEF)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_c \
+	    FLAT_EXTRACTIONS='signoff/rip_top_eco_c.toml=signoff-eco-c-top signoff/rip_part_eco_c.toml=signoff-eco-c' \
 	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
 	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_c_NETLIST_FINAL)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_c)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_c)/CORNER.spef)' \
 	    FLAT_SDC=constraints/rip_top.sdc
 
-check-flat-timing-eco-ac: $(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)
+check-flat-timing-eco-ac: $(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL) $(TOP_WORK)/rip_top_final.def $(ECO_ac_DEF)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_ac \
+	    FLAT_EXTRACTIONS='signoff/rip_top_eco_ac.toml=signoff-eco-ac-top signoff/rip_part_eco_ac.toml=signoff-eco-ac' \
 	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
 	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_ac_NETLIST_FINAL)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_ac)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_ac)/CORNER.spef)' \
 	    FLAT_SDC=constraints/rip_top.sdc
 
-check-flat-timing-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC)
+check-flat-timing-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_SDC) $(ECO_B_DEF) $(ECO_c_DEF)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_bc \
+	    FLAT_EXTRACTIONS='signoff/rip_top_eco_bc.toml=signoff-eco-bc-top signoff/rip_part_eco_c.toml=signoff-eco-c' \
 	    FLAT_THROUGH='$(ECO_C_THROUGH)' \
 	    FLAT_NETLISTS='$(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_bc)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_c)/CORNER.spef)' \

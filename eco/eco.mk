@@ -509,25 +509,18 @@ test-eco-patch:
 # constraints.
 .PHONY: check-flat-timing-eco-a check-flat-timing-eco-b
 
-$(call SIGNOFF_PARASITICS,rip_top-eco_a)/%.spef: $(TOP_WORK)/rip_top_final.def
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_part-eco_a)/%.spef: $(ECO_A_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_top-eco_b)/%.spef: $(ECO_B_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-check-flat-timing-eco-a: $(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)
+check-flat-timing-eco-a: $(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL) $(TOP_WORK)/rip_top_final.def $(ECO_A_DEF)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_a \
 	    FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(ECO_A_NETLIST_FINAL)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_a)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(call SIGNOFF_PARASITICS,rip_part-eco_a)/CORNER.spef)' \
+	    FLAT_EXTRACTIONS='signoff/rip_top_eco_a.toml=signoff-eco-a-top signoff/rip_part_eco_a.toml=signoff-eco-a' \
 	    FLAT_SDC=constraints/rip_top.sdc
 
-check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SDC)
+check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SDC) $(ECO_B_DEF) $(PART_FINAL_DEF)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_LEVEL=rip_top FLAT_DIR=$(CHECKS)/flat_eco_b \
 	    FLAT_NETLISTS='$(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST)' \
 	    FLAT_PARASITICS='- $(call SIGNOFF_PARASITICS,rip_top-eco_b)/CORNER.spef $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))' \
+	    FLAT_EXTRACTIONS='signoff/rip_top_eco_b.toml=signoff-eco-b signoff/rip_part.toml=signoff-part' \
 	    FLAT_SDC=$(ECO_B_SDC)
 
 include eco/metal.mk

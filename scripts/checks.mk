@@ -80,31 +80,33 @@ FLAT_DIR       ?= $(CHECKS)/flat
 # CORNER standing for the corner, and not the flow's. The flow's extraction
 # reads about 9 % more capacitance and took 18 ps of setup slack from the
 # ECO-b top against sign-off. The level's sign-off run must therefore come
-# first, after its last layout.
+# first, after its last layout. FLAT_EXTRACTIONS pairs each level's sign-off
+# configuration with its make target, and the check stops when an extraction
+# is missing or its run's report gives the DEF another SHA-256 than the DEF
+# has now (scripts/extraction_source.py), since a rebuilt layout does not
+# rerun its sign-off. The DEFs are prerequisites, so that a rebuilt layout's
+# DEF is copied out before the comparison.
 SIGNOFF_PARASITICS = $(CURDIR)/build/signoff/$(1)/parasitics
 FLAT_PART_SPEF     = $(call SIGNOFF_PARASITICS,rip_part)/CORNER.spef
 FLAT_TOP_SPEF      = $(call SIGNOFF_PARASITICS,rip_top)/CORNER.spef
-SIGNOFF_SPEF_STALE = @echo "$@ is missing or older than $<, so the sign-off run of its level must come first"; exit 1
 
 ifeq ($(FLAT_LEVEL),rip_top)
-FLAT_NETLISTS   = $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
-FLAT_PARASITICS = - $(FLAT_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))
-FLAT_SDC        = constraints/rip_top.sdc
+FLAT_NETLISTS    = $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+FLAT_PARASITICS  = - $(FLAT_TOP_SPEF) $(foreach part,0 1 2 3,u_part$(part) $(FLAT_PART_SPEF))
+FLAT_SDC         = constraints/rip_top.sdc
+FLAT_EXTRACTIONS = signoff/rip_top.toml=signoff-top signoff/rip_part.toml=signoff-part
+FLAT_DEFS        = $(TOP_WORK)/rip_top_final.def $(PART_FINAL_DEF)
 else
-FLAT_NETLISTS   = $(CHECK_PART_NETLIST)
-FLAT_PARASITICS = - $(FLAT_PART_SPEF)
-FLAT_SDC        = constraints/rip_part.sdc
+FLAT_NETLISTS    = $(CHECK_PART_NETLIST)
+FLAT_PARASITICS  = - $(FLAT_PART_SPEF)
+FLAT_SDC         = constraints/rip_part.sdc
+FLAT_EXTRACTIONS = signoff/rip_part.toml=signoff-part
+FLAT_DEFS        = $(PART_FINAL_DEF)
 endif
-FLAT_SPEFS = $(sort $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(filter %.spef,$(FLAT_PARASITICS)))))
 
-$(call SIGNOFF_PARASITICS,rip_part)/%.spef: $(PART_FINAL_DEF)
-	$(SIGNOFF_SPEF_STALE)
-
-$(call SIGNOFF_PARASITICS,rip_top)/%.spef: $(TOP_WORK)/rip_top_final.def
-	$(SIGNOFF_SPEF_STALE)
-
-check-flat-timing: $(FLAT_NETLISTS) $(FLAT_SDC) $(FLAT_SPEFS)
+check-flat-timing: $(FLAT_NETLISTS) $(FLAT_DEFS) $(FLAT_SDC) scripts/extraction_source.py
 	@mkdir -p $(FLAT_DIR)
+	python3 scripts/extraction_source.py --corners $$(echo $(FLAT_CORNERS) | tr " " ,) $(FLAT_EXTRACTIONS)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
