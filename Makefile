@@ -164,8 +164,10 @@ $(PART_BUILD)/rip_part.lef: $(PART_BUILD)/rip_part_slow.lib
 # make signoff builds every level and revision to GDS, runs the sign-off
 # command on each, one at a time (the base partition and top, then the ECO-a
 # partition and top, then the ECO-b top), then the project's own checks and the
-# ECO proofs, then the same for the ECO-c combinations, and counts the results. make signoff SIGNOFF_FLAGS=--release
-# applies the release bars, under which nothing may be open.
+# ECO proofs, then the same for the ECO-c combinations and the ECO-b top with
+# the ECO-a and ECO-a-and-c partitions, and counts the results. make signoff
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be
+# open.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signoff-eco-b \
                   check-scan-part check-scan-top check-reset-x \
@@ -177,7 +179,9 @@ SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signo
                   bench-eco-c-base check-flat-timing-eco-c check-flat-timing-eco-ac check-flat-timing-eco-bc \
                   report-clock-top-eco-c report-clock-top-eco-ac report-clock-top-eco-bc \
                   check-ir-top-eco-c check-ir-top-eco-ac check-ir-top-eco-bc \
-                  prove-eco-c prove-eco-ac
+                  prove-eco-c prove-eco-ac \
+                  signoff-eco-ab-top signoff-eco-abc-top check-flat-timing-eco-ab check-flat-timing-eco-abc \
+                  report-clock-top-eco-ab report-clock-top-eco-abc check-ir-top-eco-ab check-ir-top-eco-abc
 
 .PHONY: signoff
 

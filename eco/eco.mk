@@ -526,3 +526,4 @@ check-flat-timing-eco-b: $(ECO_B_NETLIST_FINAL) $(CHECK_PART_NETLIST) $(ECO_B_SD
 include eco/metal.mk
 include tools/prove_eco.mk
 include eco/checks.mk
+include eco/combinations.mk

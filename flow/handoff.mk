@@ -33,8 +33,8 @@ $(TOP_WORK)/rip_top_%.sdc: $(TOP_RESULTS)/6_final.gds constraints/rip_top.sdc fl
 # make handoff hands off the base and each ECO revision, each in a folder of
 # its own (build/handoff/REVISION/LEVEL); the ECO revisions' files are listed
 # in eco/eco.mk. SHA256SUMS covers every file.
-handoff: handoff-base handoff-eco-a handoff-eco-b handoff-eco-c handoff-eco-ac handoff-eco-bc
-	find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name base ! -name eco_a ! -name eco_b ! -name eco_c ! -name eco_ac ! -name eco_bc -exec rm -rf {} +
+handoff: handoff-base handoff-eco-a handoff-eco-b handoff-eco-c handoff-eco-ac handoff-eco-bc handoff-eco-ab handoff-eco-abc
+	find $(HANDOFF) -mindepth 1 -maxdepth 1 ! -name base ! -name eco_a ! -name eco_b ! -name eco_c ! -name eco_ac ! -name eco_bc ! -name eco_ab ! -name eco_abc -exec rm -rf {} +
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 

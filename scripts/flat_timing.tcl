@@ -200,24 +200,39 @@ puts [format "FIGURE flat_hold_%s_%s_ps %.2f" $mode $corner $hold]
 
 # ------------------------------------------------------------------ changed paths
 # An ECO names the pins of its new logic, and the worst paths through them
-# are reported beside the level's worst.
-if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
-    set through [get_pins $::env(FLAT_THROUGH)]
-    if {[llength $through] == 0} {
-        puts "flat_timing: no pin matches $::env(FLAT_THROUGH)"
-        exit 1
-    }
-    foreach {kind delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -through $through -path_delay $delay -sort_by_slack] 0]
-        if {$path eq ""} {
-            puts "flat_timing: no $kind path through $::env(FLAT_THROUGH)"
+# are reported beside the level's worst. A combination of ECOs gives one
+# group a revision, as NAME=PATTERN... groups separated by semicolons, and
+# each group is reported under its own name.
+if {[info exists ::env(FLAT_THROUGH)] && [string trim $::env(FLAT_THROUGH)] ne ""} {
+    foreach group [split $::env(FLAT_THROUGH) ";"] {
+        set group [string trim $group]
+        set label ""
+        if {[regexp {^([a-z0-9_]+)=(.*)$} $group -> label patterns]} {
+            set group $patterns
+            set label ${label}_
+        }
+        set through {}
+        foreach pin [get_pins $group] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend through $pin
+            }
+        }
+        if {[llength $through] == 0} {
+            puts "flat_timing: no output pin matches $group"
             exit 1
         }
-        puts [format "FIGURE flat_through_%s_%s_%s_ps %.2f" $kind $mode $corner [get_property $path slack]]
-        puts [format "flat_through %s %s: %s -> %s" $kind $corner \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        foreach {kind delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -through $through -path_delay $delay -sort_by_slack] 0]
+            if {$path eq ""} {
+                puts "flat_timing: no $kind path through $group"
+                exit 1
+            }
+            puts [format "FIGURE flat_through_%s%s_%s_%s_ps %.2f" $label $kind $mode $corner [get_property $path slack]]
+            puts [format "flat_through %s%s %s: %s -> %s" $label $kind $corner \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+        report_checks -through $through -path_delay max -format full_clock_expanded
     }
-    report_checks -through $through -path_delay max -format full_clock_expanded
 }
 
 if {$setup < 0 || $hold < 0 || $skew_failed} {
