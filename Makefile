@@ -188,6 +188,41 @@ SIGNOFF_TARGETS = signoff-part signoff-top signoff-eco-a signoff-eco-a-top signo
 signoff:
 	LOG_DIR=build/checks/logs scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
+# ------------------------------------------------------------------ release run in parts
+# The whole list takes about eight hours on one machine, so the
+# release run may also be made as four parts, each from an empty build folder
+# and with the release bars. A top's sign-off reads its partition's sign-off
+# run, so each part holds one partition revision's run and every top that
+# places that partition, with their checks.
+RELEASE_RUN_1 = signoff-part signoff-top signoff-eco-b \
+                check-scan-part check-scan-top check-reset-x check-slvt-part check-slvt-top check-util-part \
+                check-flat-timing check-ir-top report-clock-top \
+                check-scan-eco-b check-flat-timing-eco-b report-clock-top-eco-b check-ir-top-eco-b \
+                prove-top-final prove-eco-b
+RELEASE_RUN_2 = signoff-eco-a signoff-eco-a-top signoff-eco-ab-top \
+                check-flat-timing-eco-a report-clock-top-eco-a check-ir-top-eco-a \
+                check-flat-timing-eco-ab report-clock-top-eco-ab check-ir-top-eco-ab \
+                prove-eco-a
+RELEASE_RUN_3 = signoff-eco-c signoff-eco-c-top signoff-eco-bc-top bench-eco-c-base \
+                check-flat-timing-eco-c report-clock-top-eco-c check-ir-top-eco-c \
+                check-flat-timing-eco-bc report-clock-top-eco-bc check-ir-top-eco-bc \
+                prove-eco-c
+RELEASE_RUN_4 = signoff-eco-ac signoff-eco-ac-top signoff-eco-abc-top \
+                check-flat-timing-eco-ac report-clock-top-eco-ac check-ir-top-eco-ac \
+                check-flat-timing-eco-abc report-clock-top-eco-abc check-ir-top-eco-abc \
+                prove-eco-ac
+RELEASE_RUNS  = 1 2 3 4
+
+.PHONY: $(addprefix release-run-,$(RELEASE_RUNS)) check-release-runs
+
+$(addprefix release-run-,$(RELEASE_RUNS)): release-run-%:
+	LOG_DIR=build/checks/logs SIGNOFF_FLAGS=--release scripts/run_checks.sh $(RELEASE_RUN_$*)
+
+# Every target of the whole list must be in exactly one part, and the parts
+# hold nothing else.
+check-release-runs:
+	@python3 scripts/release_runs.py --whole '$(SIGNOFF_TARGETS)' $(foreach run,$(RELEASE_RUNS),--part '$(RELEASE_RUN_$(run))')
+
 # The top reads the partition's final views, so they are written here, and the
 # top's targets run in a later make call, which finds them.
 signoff-part: route-part views-part
@@ -256,7 +291,7 @@ lint:
 # with a count of passed and failed targets.
 CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
              check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x \
-             ci-spline
+             ci-spline ci-release-runs ci-extraction-source
 
 .PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
 
@@ -292,6 +327,15 @@ ci-early-top: $(TOP_NETLIST)
 
 ci-spline:
 	scripts/spline/check.sh
+
+# The parts' check is also run with one target left out of a part, and must
+# fail there.
+ci-release-runs:
+	$(MAKE) --no-print-directory check-release-runs
+	! $(MAKE) --no-print-directory check-release-runs RELEASE_RUN_1='$(filter-out check-reset-x,$(RELEASE_RUN_1))'
+
+ci-extraction-source:
+	python3 tests/extraction_source_test.py
 
 ci-reset-x:
 	status=0; \
