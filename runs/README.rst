@@ -71,6 +71,9 @@ rstc1   rip_top     base top, ECO c, rel., PASS       +31.5      0          +6.4
 rstac1  rip_top     base top, ECO a+c, rel., PASS     +31.6      0          +6.4       n/a       0       n/a          dce4b89
 rstbc1  rip_top     ECO-b top, ECO c, rel., PASS      +33.1      0          +6.8       n/a       0       n/a          dce4b89
 m5c     all         ECO-c half, clean, rel., PASS     +27.5[17]  0          +3.95[17]  n/a       0       n/a          e137be9
+sa2     rip_part    ECO a, sign-off, PASS             +27.5      0          +3.95      n/a       0       4,850        d9fd33a
+tsab1   rip_top     ECO-b top, ECO a, rec., PASS      +33.1      0          +6.7       n/a       0       n/a          2388718
+tsabc1  rip_top     ECO-b top, ECO a+c, rec., PASS    +33.1      0          +6.8       n/a       0       n/a          2388718
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -121,6 +124,8 @@ half of ``make signoff`` only (``make_signoff_m5c.rst``, section 4).
 * ``check_guards.rst``: guards of the clock report and the top IR check against inputs of another layout or workload.
 * ``eco_c.rst``: ECO c, the metal-only change with the partition's spare cells (ec1, tsc1, tsc2, tstc1, tstbc1, rsc1, rsc2), the ECO-a partition on which it routes only with the nets over the spare group released (ec2 to ec9, tsac0, tsac1, tstac1, rsac1), and the release-bar runs of each new combination (rstc1, rstac1, rstbc1).
 * ``make_signoff_m5c.rst``: every ECO-c combination and the builds it needs, from a clean checkout of e137be9 with the release bars, all PASS; why the whole release run was not made.
+* ``eco_abc.rst``: the ECO-b top with the ECO-a partitions (tsab1) and with the ECO-a-and-c partitions (tsabc1), their testbench and its broken copies, flat, clock and IR checks.
+* ``release_runs.rst``: where a sign-off run's time goes, and the release run of release 1.2 in four parts.
 
 3  Release 1.0
 ==============
