@@ -291,3 +291,33 @@ findings, and the test or run that covers each, are listed below.
        ``rip_top-eco_ac``, ``rip_top-eco_bc``; on the ECO-a partition the
        change routes only with the 37 nets over the spare group routed again
        (Narew-RIP Integration Notes, section 7)
+
+--------------------------------
+5  Combinations of the ECOs
+--------------------------------
+
+The case below concerns the revisions that integration can call for once
+more than one ECO is approved. It was raised after ECO c had been made, and
+is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 38 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Once both ECO a and ECO b are approved, the chip needs the ECO-b top
+       with ECO-a partitions, and with ECO c as well the ECO-b top with
+       ECO-a-and-c partitions. Neither had a sign-off run, a flat check or a
+       testbench, so integration could not take both revisions although both
+       ship.
+     - Medium
+     - Both combinations are made as the ECO-b top with ECO c, each with its
+       sign-off run, flat, clock and IR checks, hand-off folder and a
+       testbench in which the knot wait and the partition's rules meet.
+     - ``rip_top-eco_ab``, ``rip_top-eco_abc``, ``wait_margin`` (``make
+       bench-eco-ab``, ``make bench-eco-abc``), records tsab1 and tsabc1

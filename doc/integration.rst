@@ -268,11 +268,15 @@ ECO b       base        ECO b       a request more than one knot interval past t
 ECO c       ECO c       base        a point with a range code below 8 is dropped and
                                     counted in ``DROPPED_POINTS`` (Narew-RIP
                                     Specification, section 12.4)
-ECO b, c    ECO c       ECO b       both changes above
+ECO a, b    ECO a       ECO b       the changes of ECO a and ECO b
+ECO a, c    ECO a, c    base        the changes of ECO a and ECO c
+ECO b, c    ECO c       ECO b       the changes of ECO b and ECO c
+all three   ECO a, c    ECO b       all three changes
 ==========  ==========  ==========  =====================================================
 
 ECO a changes only the partition and ECO b only the top, and each is applied to
-the frozen database of its own level. The two can therefore ship independently.
+the frozen database of its own level. The two can therefore ship independently
+or together.
 ECO a is chosen once the perception customer accepts the wider replacement rule
 after its ghosting review, and ECO b once the localization team approves the
 knot-latency contract. The revision cannot be read on the ring, because bit 3
@@ -305,12 +309,20 @@ none                base        base        ``rip_part``, ``rip_top``
 ECO a               ECO a       base        ``rip_part-eco_a``, ``rip_top-eco_a``
 ECO b               base        ECO b       ``rip_part``, ``rip_top-eco_b``
 ECO c               ECO c       base        ``rip_part-eco_c``, ``rip_top-eco_c``
-ECO b and ECO c     ECO c       ECO b       ``rip_part-eco_c``, ``rip_top-eco_bc``
+ECO a and ECO b     ECO a       ECO b       ``rip_part-eco_a``, ``rip_top-eco_ab``
 ECO a and ECO c     ECO a, c    base        ``rip_part-eco_ac``, ``rip_top-eco_ac``
+ECO b and ECO c     ECO c       ECO b       ``rip_part-eco_c``, ``rip_top-eco_bc``
+all three           ECO a, c    ECO b       ``rip_part-eco_ac``, ``rip_top-eco_abc``
 ==================  ==========  ==========  ============================================
 
-All three ECOs together have no sign-off run and are not offered: ECO b with
-the ECO-a-and-c partition would need a combination of its own.
+Every combination is handed off in a folder of its own (``make handoff``,
+``build/handoff/eco_ab`` and so on), with the partition of its own revision
+and the top's stream merging that partition. The tops of ECO a and ECO b
+together, and of all three, have their own testbench (``make bench-eco-ab``,
+``make bench-eco-abc``). In it a partition held by an ECO-b knot wait still
+follows ECO a's replacement rule once the wait ends, and under all three a
+point below range code 8 in a held group is dropped and counted only when the
+group resumes.
 
 The masks that ECO c changes, in shapes removed and added against the
 partition that it starts from, are below (``runs/eco_c.rst``).

@@ -882,7 +882,9 @@ rule for gated flops in reset.
 At netlist freeze the floorplan, macros, power grid and clock tree are frozen.
 Each ECO may add cells and may move at most 2 % of its level's standard cells.
 New flops join existing clock leaves and scan chains. Each ECO is a script on
-the frozen database, with its RTL change as a patch, and both revisions ship.
+the frozen database, with its RTL change as a patch, and both revisions ship,
+alone and in every combination that the approvals can call for, each with a
+sign-off run of its own.
 To leave room for both, the base revision keeps at least 100 ps of slack on the
 merge loop, places spare-cell groups beside the image-update logic and beside
 the arbiter, and reads the top's flags through a crossing to which a new bit can
@@ -897,6 +899,8 @@ Moved cells, ECO a              2 % or less       0 of 32,821 (m3)
 Moved cells, ECO b              2 % or less       0 of 38,868 (eb8)
 Moved cells, ECO c              0                 0 of 32,821 (ec1)
 Moved cells, ECO a with ECO c   0                 0 of 32,821 (ec9)
+Moved cells, ECO a with ECO b   2 % or less       0 (ea1 and eb8)
+Moved cells, all three          2 % or less       0 (ec9 and eb8)
 ==============================  ================  ================
 
 12.2  ECO a (partition)
@@ -962,4 +966,9 @@ ECO a and c         ECO a with ECO c    base                ``rip_part-eco_ac``,
                                                             ``rip_top-eco_ac``
 ECO b and c         base with ECO c     ECO b               ``rip_part-eco_c``,
                                                             ``rip_top-eco_bc``
+ECO a, b and c      ECO a with ECO c    ECO b               ``rip_part-eco_ac``,
+                                                            ``rip_top-eco_abc``
 ==================  ==================  ==================  ==================
+
+ECO a and ECO b without ECO c ship as the ECO-a partition under the ECO-b top
+(``rip_part-eco_a``, ``rip_top-eco_ab``).
