@@ -215,8 +215,12 @@ RELEASE_RUNS  = 1 2 3 4
 
 .PHONY: $(addprefix release-run-,$(RELEASE_RUNS)) check-release-runs
 
+# The top takes the routed partition's views only if they exist when make
+# starts, and early views from the partition's database otherwise, so every
+# part first writes them in a make call of its own, as signoff-part does at
+# the head of the whole list.
 $(addprefix release-run-,$(RELEASE_RUNS)): release-run-%:
-	LOG_DIR=build/checks/logs SIGNOFF_FLAGS=--release scripts/run_checks.sh $(RELEASE_RUN_$*)
+	LOG_DIR=build/checks/logs SIGNOFF_FLAGS=--release scripts/run_checks.sh views-part $(RELEASE_RUN_$*)
 
 # Every target of the whole list must be in exactly one part, and the parts
 # hold nothing else.

@@ -8,7 +8,11 @@ machine (15 cores, 47 GB) it takes about nine hours alone, so it is made as
 four parts, ``make release-run-1`` to ``make release-run-4``. Each part runs
 from a clean checkout of the release commit with an empty build folder and
 nothing else on the machine, applies the release bars and builds everything
-it needs. ``make check-release-runs`` fails unless every target of the whole
+it needs. Each part first writes the routed partition's views
+(``views-part``) in a make call of its own, because the top is built on early
+views from the partition's database when those views do not exist as make
+starts; in the whole list ``signoff-part`` comes first for the same reason.
+``make check-release-runs`` fails unless every target of the whole
 list is in exactly one part and the parts hold nothing else. Continuous
 integration runs it on the committed parts and on a first part with
 ``check-reset-x`` left out, where it must fail (``make ci-release-runs``).
