@@ -74,6 +74,7 @@ m5c     all         ECO-c half, clean, rel., PASS     +27.5[17]  0          +3.9
 sa2     rip_part    ECO a, sign-off, PASS             +27.5      0          +3.95      n/a       0       4,850        d9fd33a
 tsab1   rip_top     ECO-b top, ECO a, rec., PASS      +33.1      0          +6.7       n/a       0       n/a          2388718
 tsabc1  rip_top     ECO-b top, ECO a+c, rec., PASS    +33.1      0          +6.8       n/a       0       n/a          2388718
+r2-1    all         release part 2, clean, PASS       +27.5[18]  0          +3.95[18]  n/a       0       n/a          97a09f7
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -99,6 +100,8 @@ that commit, with the same sign-off inputs but for the pending list.
 [17] The lowest of the five configurations, each ECO-c partition; the tops
 read +31.5 to +33.1 ps and +6.4 to +6.8 ps. Not the release run: the ECO-c
 half of ``make signoff`` only (``make_signoff_m5c.rst``, section 4).
+[18] The ECO-a partition; the tops read +31.9 and +33.1 ps, +6.3 and +6.7 ps.
+Part 2 of the release run of release 1.2 (``release_runs.rst``, section 3.1).
 
 2  Records
 ==========

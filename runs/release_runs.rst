@@ -109,7 +109,92 @@ more than one part must come out with the same SHA-256 in each.
 3  Results
 ==========
 
-No part has been run yet. Once all four have passed, ``make handoff`` is run
-from a clean checkout of the same commit, its layouts are compared with the
-parts' by SHA-256, and its ``SHA256SUMS`` becomes the release hand-off's
-record.
+The table below gives the state of each part on the release candidate,
+commit 97a09f7. Parts 1, 3 and 4 have not been run yet.
+
+=======================  ===========  ===============  ==========================
+Part                     Commit       Verdict          Time
+=======================  ===========  ===============  ==========================
+``release-run-1``        97a09f7      not yet run
+``release-run-2``        97a09f7      11 of 11 PASS    2 h 04 min (run r2-1)
+``release-run-3``        97a09f7      not yet run
+``release-run-4``        97a09f7      not yet run
+=======================  ===========  ===============  ==========================
+
+Once all four have passed, ``make handoff`` is run from a clean checkout of
+the same commit, its layouts are compared with the parts' by SHA-256, and its
+``SHA256SUMS`` becomes the release hand-off's record.
+
+3.1  Part 2, run r2-1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make release-run-2`` was run in a fresh clone of 97a09f7 whose build folder
+was a link to an empty folder, beside the locked limits, with the default
+thread counts and nothing else on the machine. It started at 04:51 UTC and
+took 2 h 03 min 43 s; the load average, sampled every 30 s, was 10.5 on the
+mean and 16.1 at its peak, and the memory in use peaked at 17.9 GB.
+
+::
+
+   views-part                   PASS   433 s
+   signoff-eco-a                PASS  1172 s
+   signoff-eco-a-top            PASS  2980 s
+   signoff-eco-ab-top           PASS  2557 s
+   check-flat-timing-eco-a      PASS    73 s
+   report-clock-top-eco-a       PASS    39 s
+   check-ir-top-eco-a           PASS    13 s
+   check-flat-timing-eco-ab     PASS    76 s
+   report-clock-top-eco-ab      PASS    42 s
+   check-ir-top-eco-ab          PASS    15 s
+   prove-eco-a                  PASS    22 s
+   11 passed, 0 failed
+
+   SIGNOFF PASS rip_part-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rip_top-eco_a: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rip_top-eco_ab: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run applied the release bars, and its record check found no figure
+outside its band of the sign-off record. The figures of each run's report
+are below.
+
+=====================  ========  ========  ==========  ========  ============  ====================
+Configuration          Setup     Hold      Power       IR drop   Mutants       Frozen: added,
+                                                                               removed, resized
+=====================  ========  ========  ==========  ========  ============  ====================
+``rip_part-eco_a``     +27.5 ps  +3.95 ps  50.75 mW    0.72 %    100 / 100 %   326, 228, 0; 0 moved
+``rip_top-eco_a``      +31.9 ps  +6.3 ps   225.18 mW   1.10 %    96.7 / 100 %  0, 0, 0
+``rip_top-eco_ab``     +33.1 ps  +6.7 ps   225.23 mW   1.10 %    96.7 / 100 %  0, 0, 0
+=====================  ========  ========  ==========  ========  ============  ====================
+
+The partition's ``frozen`` check starts from the base partition's DEF and
+found ports, clock tree, placement, pins, pin order and outline unchanged;
+each top's starts from its top's netlist and found ports, netlist, clock
+tree and logic unchanged. The project's own checks gave the figures below,
+on the sign-off extraction of each level.
+
+=====================================  ================  ==================
+Check                                  ECO a             ECO a with ECO b
+=====================================  ================  ==================
+Flat setup at SS, hold at FF           +24.93, +5.82 ps  +23.89, +5.82 ps
+Shift mode, SS and FF                  pass              pass
+Through ECO a's cells, setup at SS     not reported      +46.46 ps
+Through ECO b's cells, setup at SS     n/a               +33.15 ps
+Clock registers, global skew at SS     26,708, 57.2 ps   26,722, 56.2 ps
+Top IR drop, VDD / VSS                 1.306 / 1.369 %   1.306 / 1.369 %
+``prove-eco-a``                        EQUIVALENT        n/a
+=====================================  ================  ==================
+
+The layouts that the part built have these SHA-256, each equal to that of
+run m5c and of the earlier records:
+
+::
+
+   8ea69ba759f83bc411137c0aca26d7411818fe3de91b1f62f9ee38f1667d8353  rip_part/rip_part_final.def
+   0ffce9744e252f880a0e15bd23a4aea2a00bb2b9acbf4bd1bb04f8d3bc265cec  rip_top/rip_top_final.def
+   a33e9b5d66677c05a8755afb5c71c8cd83680db3e18f2726c763d83caf9d5e3c  eco_a/rip_part_final.def
+   3f9a17c61a1d66844a2cacce8e3d5991b5aa6a911d1e2e35b325fbe7587f666d  eco_b/top/rip_top_final.def
+
+The streams are compared by their DEFs, since each GDS holds the time at
+which it was written: the ECO-a partition's stream of this part and that of
+the m5c build differ in 1,920 bytes, the first of them in the library's
+date.
