@@ -389,36 +389,55 @@ NEWEST is a 32-bit segment number, and COUNT saturates at 256.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Knots are spaced at 2\ :sup:`K` ticks, with K = ``CTRL.knot_shift``, and knot s
-lies at time s 2\ :sup:`K`. A request at timestamp t uses knots n - 1 to n + 2,
-with the segment n and the position u given below in 32-bit arithmetic.
+lies at time s 2\ :sup:`K`. A request at timestamp t uses knots n' - 1 to
+n' + 2, with the segment n' and the position u given below. The timestamp
+gives n' only modulo 2\ :sup:`32 - K`, so n' is placed in the store's 32-bit
+numbering as the one segment with that residue inside a window of
+2\ :sup:`32 - K` segments that ends at NEWEST + E.
 
 ::
 
-   n = t >> K
-   u = ((t << (32 - K)) >> 16) & 0xFFFF     low K bits of t, left aligned
+   n  = t >> K                                  (32 - K)-bit segment of t
+   u  = ((t << (32 - K)) >> 16) & 0xFFFF        low K bits of t, left aligned
+   E  = 2^(31 - K) - 1 for K up to 23, 2 for K of 24 and more
+   n' = NEWEST + E - ((NEWEST + E - n) mod 2^(32 - K))
 
-For K below 16 the low bits of u are 0.
+For K below 16 the low bits of u are 0. The window is tabulated below. For K
+up to 24 it holds every segment whose four knots can be usable, NEWEST - 253 to
+NEWEST - 2. For K of 25 and more it holds the four segments from NEWEST - 1 to
+NEWEST + 2 and, below them, only the newest usable segments, so that a
+timestamp shared by several stored segments refers to the newest of them.
+
+============  ================================================  ======================
+K             Window of n'                                      Usable segments in it
+============  ================================================  ======================
+1 to 23       NEWEST - 2^(31 - K) to NEWEST + 2^(31 - K) - 1    all
+24            NEWEST - 253 to NEWEST + 2                        all
+25 to 29      NEWEST + 3 - 2^(32 - K) to NEWEST + 2             2^(32 - K) - 4
+30            NEWEST - 1 to NEWEST + 2                          none
+31            NEWEST + 1 to NEWEST + 2                          none
+============  ================================================  ======================
 
 7.2  Span check and clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Segment numbers are compared modulo 2\ :sup:`32 - K`, with the difference read
-as a signed (32 - K)-bit number. With USABLE = min(COUNT, 255) and
-OLDEST = NEWEST - USABLE + 1, a request is handled as follows at issue, from the
-registered state of the store.
+With USABLE = min(COUNT, 255) and OLDEST = NEWEST - USABLE + 1, a request is
+handled as follows at issue, from the registered state of the store in the
+cycle of issue. The conditions compare offsets from NEWEST, which the window
+bounds, so they hold across the wrap of the 32-bit numbering.
 
 ===========================  ========================  ==========  ===================
 Condition                    Action                    u'          Flag
 ===========================  ========================  ==========  ===================
 COUNT < 4                    waits, not issued
-n + 2 > NEWEST               n' = NEWEST - 2           0xFFFF
-n - 1 < OLDEST               n' = OLDEST + 1           0           ``CLAMP_OLD``
-otherwise                    n' = n                    u
+n' + 2 > NEWEST              n'' = NEWEST - 2          0xFFFF
+n' - 1 < OLDEST              n'' = OLDEST + 1          0           ``CLAMP_OLD``
+otherwise                    n'' = n'                  u
 ===========================  ========================  ==========  ===================
 
-The four knots n' - 1 to n' + 2 are read from slots (n' - 1 + k) mod 256 in one
-burst of four consecutive cycles. The rule of ECO b is given in the Narew-RIP
-Specification, section 12.3.
+The four knots n'' - 1 to n'' + 2 are read from slots (n'' - 1 + k) mod 256 in
+one burst of four consecutive cycles. The rule of ECO b is given in the
+Narew-RIP Specification, section 12.3.
 
 7.3  Arbiter and pose output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,10 +726,10 @@ below.
      - Cannot occur. FIFO reads stop after the end-of-frame marker until the
        readout has finished.
    * - Knot write against a spline read
-     - The order is free. Knot fields are written only in cycles without a read
-       burst and outside the cycle of issue, and the usable span of 255 knots
-       never contains the slot being written. A request uses the span held in
-       the registered state at its issue.
+     - The order is free. Knot fields are written only outside the cycles from
+       a request's issue to the end of its read burst, so a request reads its
+       four knots as they stood at its issue. A knot written in the cycle before
+       an issue is in the span of that issue.
    * - Ring write against core use of a configuration register
      - The write takes effect between two points. Each point uses either the
        old or the new value of a register. Which point sees the new value first

@@ -331,8 +331,9 @@ knot thus does not cause later knots to be discarded.
 
 The three fields of a knot are written in one cycle that the spline unit's read
 burst leaves free, and the counters move only after that write. At most 255
-knots are usable, which keeps the slot of the next write outside the span that
-a request may read.
+knots are usable, which keeps the slot of the next in-order write outside the
+span that a request may read. A knot after a gap restarts the count at 1, and
+no request issues until four knots are stored.
 
 4.3  Arbiter and spline unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,11 +465,11 @@ pose in the 132 slots of an interval, an occupancy of 94.7 %. The product
 10923 U3 of the basis has a constant multiplier of its own. Every product is
 listed with its cycle and multiplier in the Narew-RIP Spline Unit Schedule.
 
-The arbiter checks the span of each pending request one cycle ahead of issue.
-A request can therefore issue from its second cycle in the pending register,
-and no request issues in the cycle after a knot write has moved the span. Such
-a write delays an issue by one cycle, or by I cycles while other requests are
-in flight.
+The arbiter checks the span of each pending request one cycle ahead of issue,
+both against the stored span and against the span that the knot in the holding
+register gives once written. The issue cycle uses the second when that knot
+was written in the cycle before. A request can therefore issue from its second
+cycle in the pending register, and a knot write never delays an issue.
 
 -------------
 6  Memories
@@ -922,10 +923,11 @@ single-cycle update loop.
 ~~~~~~~~~~~~~~~~~
 
 ECO b makes a request wait when its timestamp t is more than one knot interval
-past the newest knot's time. With d = (t - NEWEST x 2\ :sup:`K`)
-mod 2\ :sup:`32` read as a signed 32-bit number, a request waits while
-d > 2\ :sup:`K`, and it sets the sticky flag ``KNOT_WAIT`` when it starts to
-wait. A waiting request is passed over by the round-robin, and the other
+past the newest knot's time. With the segment n' placed in the window of the
+Narew-RIP Interface Specification, section 7.1, a request waits while
+n' - NEWEST >= 2, or n' - NEWEST = 1 with any of the K low bits of t set, and
+it sets the sticky flag ``KNOT_WAIT`` when it starts to wait. A request whose
+four knots are usable is therefore never held. A waiting request is passed over by the round-robin, and the other
 partitions are still served. All other requests follow the base rules, clamping
 included. A request up to one interval past the newest knot is therefore still
 clamped and evaluated.
