@@ -73,51 +73,57 @@ package rip_model_pkg;
     return aligned[31:16];
   endfunction
 
-  // a - b modulo 2^(32-K), read as a signed (32-K)-bit number
-  function automatic longint model_seg_diff(input logic [31:0] a, input logic [31:0] b,
-                                            input int unsigned k_shift);
-    logic [31:0] difference;
-    difference = (a - b) << k_shift;
-    return longint'($signed(difference)) >>> k_shift;
+  // Offset n' - NEWEST of the request's segment n', the one segment with the
+  // residue t >> K in the window of 2^(32-K) segments that ends at NEWEST + E.
+  function automatic longint model_seg_offset(input logic [31:0] t, input int unsigned k_shift,
+                                              input logic [31:0] newest);
+    longint      window_end;
+    logic [31:0] below_end;
+    window_end = (k_shift <= 23) ? (longint'(1) <<< (31 - k_shift)) - 1 : 2;
+    below_end = (newest + 32'(window_end) - model_seg(t, k_shift)) & (32'hFFFF_FFFF >> k_shift);
+    return window_end - longint'(below_end);
   endfunction
 
-  // Segments are returned in the numbering of newest, which equals t >> K
-  // modulo 2^(32-K), so seg mod 256 is the knot store slot for every K.
+  // later revision: a request more than one knot interval past the newest knot waits
+  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
+                                         input logic [31:0] newest);
+    longint      offset;
+    logic [31:0] fraction;
+    offset = model_seg_offset(t, k_shift, newest);
+    fraction = t & ~(32'hFFFF_FFFF << k_shift);
+    return offset >= 2 || (offset == 1 && fraction != 0);
+  endfunction
+
+  // Segments are returned in the store's 32-bit numbering, so seg mod 256 is
+  // the knot store slot for every K.
   function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
                                       input logic [31:0] newest, input int unsigned count,
                                       output bit wait_knots, output logic [31:0] seg,
                                       output logic [15:0] u, output bit clamp_old);
-    logic [31:0] segment;
+    longint      offset;
+    longint      usable;
     logic [31:0] oldest;
-    int unsigned usable;
 
-    segment = model_seg(t, k_shift);
+    offset = model_seg_offset(t, k_shift, newest);
     usable = (count < 255) ? count : 255;
-    oldest = newest - usable + 1;
+    oldest = newest - 32'(usable) + 1;
     wait_knots = (count < 4);
     clamp_old = 0;
-    seg = newest + 32'(model_seg_diff(segment, newest, k_shift));
+    seg = newest + 32'(offset);
     u = model_u(t, k_shift);
 
     if (wait_knots)
       return;
 
-    if (model_seg_diff(segment + 2, newest, k_shift) > 0) begin
+    // n' + 2 > NEWEST and n' - 1 < OLDEST, as offsets from NEWEST
+    if (offset + 2 > 0) begin
       seg = newest - 2;
       u = 16'hFFFF;
-    end else if (model_seg_diff(segment - 1, oldest, k_shift) < 0) begin
+    end else if (offset - 1 < 1 - usable) begin
       seg = oldest + 1;
       u = 16'h0000;
       clamp_old = 1;
     end
-  endfunction
-
-  // later revision: a request far past the newest knot waits
-  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
-                                         input logic [31:0] newest);
-    logic [31:0] ahead;
-    ahead = t - (newest << k_shift);
-    return longint'($signed(ahead)) > (longint'(1) <<< k_shift);
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -648,10 +648,41 @@ module model_selftest;
     check_clamp_case({12'd0, 20'h4_0000}, 20, 8193, 10, 0, 8191, 16'hFFFF, 0);
     check_clamp_case({12'd4088, 20'h4_0000}, 20, 8193, 10, 0, 8185, 16'h0000, 1);
 
+    // window ends at NEWEST + 2^(31-K) - 1 up to K = 23
+    check_clamp_case({12'd2047, 20'h0_0000}, 20, 0, 10, 0, 32'hFFFF_FFFE, 16'hFFFF, 0);
+    check_clamp_case({12'd2048, 20'h0_0000}, 20, 0, 10, 0, 32'hFFFF_FFF8, 16'h0000, 1);
+    check_clamp_case({9'd235, 23'h00_0000}, 23, 1000, 256, 0, 747, 16'h0000, 0);
+    check_clamp_case({9'd234, 23'h00_0000}, 23, 1000, 256, 0, 747, 16'h0000, 1);
+    check_clamp_case({9'd487, 23'h00_0000}, 23, 1000, 256, 0, 998, 16'hFFFF, 0);
+    check_clamp_case({9'd231, 23'h00_0000}, 23, 1000, 256, 0, 998, 16'hFFFF, 0);
+    check_clamp_case({9'd232, 23'h00_0000}, 23, 1000, 256, 0, 747, 16'h0000, 1);
+
+    // and at NEWEST + 2 from K = 24: every usable segment of a full store
+    check_clamp_case({8'd147, 24'h80_0000}, 24, 405, 256, 0, 403, 16'h8000, 0);
+    check_clamp_case({8'd152, 24'h00_0100}, 24, 405, 256, 0, 152, 16'h0001, 0);
+    check_clamp_case({8'd24, 24'h12_3456}, 24, 405, 256, 0, 280, 16'h1234, 0);
+    check_clamp_case({8'd18, 24'hFF_FFFF}, 24, 405, 256, 0, 274, 16'hFFFF, 0);
+    check_clamp_case({8'd151, 24'h40_0000}, 24, 405, 256, 0, 403, 16'hFFFF, 0);
+    check_clamp_case({8'd150, 24'h00_0000}, 24, 405, 256, 0, 403, 16'hFFFF, 0);
+    check_clamp_case({8'd51, 24'h40_0000}, 24, 405, 100, 0, 307, 16'h4000, 0);
+    check_clamp_case({8'd50, 24'h40_0000}, 24, 405, 100, 0, 307, 16'h0000, 1);
+    check_clamp_case({8'd205, 24'h40_0000}, 24, 405, 100, 0, 307, 16'h0000, 1);
+    check_clamp_case({4'd4, 28'hABC_DEF0}, 28, 118, 7, 0, 116, 16'hABCD, 0);
+    check_clamp_case({4'd9, 28'h000_0000}, 28, 118, 7, 0, 113, 16'h0000, 1);
+    check_clamp_case({4'd8, 28'h800_0000}, 28, 118, 7, 0, 116, 16'hFFFF, 0);
+    check_clamp_case({2'd3, 30'h2000_0000}, 30, 1000, 256, 0, 998, 16'hFFFF, 0);
+    check_clamp_case({1'd0, 31'h0000_0000}, 31, 1000, 256, 0, 998, 16'hFFFF, 0);
+
     // later revision wait rule
     if (model_knot_wait({12'd11, 20'h0_0000}, 20, 10) || !model_knot_wait({12'd11, 20'h0_0001}, 20, 10)
         || model_knot_wait({12'd5, 20'h0_0000}, 20, 10))
       fail("knot wait rule");
+    if (!model_knot_wait({12'd2057, 20'h0_0000}, 20, 10) || model_knot_wait({12'd2058, 20'h0_0000}, 20, 10))
+      fail("knot wait rule at the ends of the K = 20 window");
+    if (!model_knot_wait({8'd151, 24'h00_0000}, 24, 405) || model_knot_wait({8'd150, 24'h00_0000}, 24, 405)
+        || !model_knot_wait({8'd150, 24'h00_0001}, 24, 405) || model_knot_wait({8'd152, 24'h00_0000}, 24, 405)
+        || model_knot_wait({8'd18, 24'h00_0000}, 24, 405))
+      fail("knot wait rule at K = 24");
   endtask
 
   // ----------------------------------------------------------------------------

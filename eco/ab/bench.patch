@@ -1,4 +1,5 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
+index 0beb70e..d833007 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
 @@ -78,7 +78,7 @@
@@ -11,53 +12,25 @@ diff --git a/designs/rip_top.json b/designs/rip_top.json
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
+index d03c528..9e120d6 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -81,6 +81,14 @@
-     return longint'($signed(difference)) >>> k_shift;
-   endfunction
+@@ -112,6 +112,10 @@ package rip_model_pkg;
+     seg = newest + 32'(offset);
+     u = model_u(t, k_shift);
  
-+  // a request more than one knot interval past the newest knot waits
-+  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
-+                                         input logic [31:0] newest);
-+    logic [31:0] ahead;
-+    ahead = t - (newest << k_shift);
-+    return longint'($signed(ahead)) > (longint'(1) <<< k_shift);
-+  endfunction
-+
-   // Segments are returned in the numbering of newest, which equals t >> K
-   // modulo 2^(32-K), so seg mod 256 is the knot store slot for every K.
-   function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
-@@ -102,6 +110,10 @@
-     if (wait_knots)
-       return;
- 
-+    wait_knots = model_knot_wait(t, k_shift, newest);
 +    if (wait_knots)
 +      return;
 +
-     if (model_seg_diff(segment + 2, newest, k_shift) > 0) begin
-       seg = newest - 2;
-       u = 16'hFFFF;
-@@ -112,14 +124,6 @@
-     end
-   endfunction
++    wait_knots = model_knot_wait(t, k_shift, newest);
+     if (wait_knots)
+       return;
  
--  // later revision: a request far past the newest knot waits
--  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
--                                         input logic [31:0] newest);
--    logic [31:0] ahead;
--    ahead = t - (newest << k_shift);
--    return longint'($signed(ahead)) > (longint'(1) <<< k_shift);
--  endfunction
--
-   // ----------------------------------------------------------------------------
-   // Spline unit
-   // ----------------------------------------------------------------------------
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
+index fe8557c..cf64fc9 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -59,6 +59,7 @@
+@@ -59,6 +59,7 @@ module rip_tb;
    localparam logic [3:0] FLAG_CLAMP_OLD      = 4'b0001;
    localparam logic [3:0] FLAG_KNOT_GAP       = 4'b0010;
    localparam logic [3:0] FLAG_KNOT_DISCARDED = 4'b0100;
@@ -65,7 +38,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
  
    // ----------------------------------------------------------------------------
    // Device under test
-@@ -164,6 +165,7 @@
+@@ -164,6 +165,7 @@ module rip_tb;
    // ----------------------------------------------------------------------------
  
    string       test_name = "workload";
@@ -73,7 +46,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
    real         period_ns = 0.938;
    real         ring_period_ns = 10.0;
    real         ring_phase_ns = 3.17;
-@@ -204,6 +206,9 @@
+@@ -204,6 +206,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
@@ -83,7 +56,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -432,6 +437,7 @@
+@@ -432,6 +437,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -91,7 +64,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
        end
      endfunction
  
-@@ -534,6 +540,14 @@
+@@ -534,6 +540,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -106,7 +79,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -552,7 +566,11 @@
+@@ -552,7 +566,11 @@ module rip_tb;
            end else begin
              pose_t pose;
              bit    clamp_old;
@@ -119,7 +92,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1470,6 +1488,27 @@
+@@ -1470,6 +1488,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -147,7 +120,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1505,6 +1544,7 @@
+@@ -1505,6 +1544,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -155,7 +128,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1540,6 +1580,30 @@
+@@ -1540,6 +1580,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -186,10 +159,11 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3024,9 +3088,437 @@
+@@ -3023,10 +3087,438 @@ module rip_tb;
+       final_checks();
      endtask
  
-     // ------------------------------------------------------------------------
++    // ------------------------------------------------------------------------
 +    // Test: requests past the newest knot
 +    // ------------------------------------------------------------------------
 +
@@ -588,7 +562,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
 +      final_checks();
 +    endtask
 +
-+    // ------------------------------------------------------------------------
+     // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
  
@@ -624,7 +598,7 @@ diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -3207,18 +3699,25 @@
+@@ -3207,18 +3699,25 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);

@@ -13,26 +13,11 @@ index 2f31e2a..6a5875e 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
-index a716ba8..2f861fc 100644
+index 75ee82a..e1a901e 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -81,6 +81,14 @@ package rip_model_pkg;
-     return longint'($signed(difference)) >>> k_shift;
-   endfunction
- 
-+  // a request more than one knot interval past the newest knot waits
-+  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
-+                                         input logic [31:0] newest);
-+    logic [31:0] ahead;
-+    ahead = t - (newest << k_shift);
-+    return longint'($signed(ahead)) > (longint'(1) <<< k_shift);
-+  endfunction
-+
-   // Segments are returned in the numbering of newest, which equals t >> K
-   // modulo 2^(32-K), so seg mod 256 is the knot store slot for every K.
-   function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
-@@ -99,6 +107,10 @@ package rip_model_pkg;
-     seg = newest + 32'(model_seg_diff(segment, newest, k_shift));
+@@ -112,6 +112,10 @@ package rip_model_pkg;
+     seg = newest + 32'(offset);
      u = model_u(t, k_shift);
  
 +    if (wait_knots)
@@ -42,21 +27,6 @@ index a716ba8..2f861fc 100644
      if (wait_knots)
        return;
  
-@@ -112,14 +124,6 @@ package rip_model_pkg;
-     end
-   endfunction
- 
--  // later revision: a request far past the newest knot waits
--  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
--                                         input logic [31:0] newest);
--    logic [31:0] ahead;
--    ahead = t - (newest << k_shift);
--    return longint'($signed(ahead)) > (longint'(1) <<< k_shift);
--  endfunction
--
-   // ----------------------------------------------------------------------------
-   // Spline unit
-   // ----------------------------------------------------------------------------
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
 index 85081b3..8b66a86 100644
 --- a/tb/rip_tb.sv
