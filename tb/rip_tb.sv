@@ -170,6 +170,7 @@ module rip_tb;
   int unsigned seed = 1;
   logic [31:0] rng_state = 32'h2545_F491;
   int          errors = 0;
+  int          error_limit = ERROR_LIMIT;
   longint      cycle = 0;
   longint      ring_cycle = 0;
 
@@ -282,6 +283,11 @@ module rip_tb;
   int          frame_main_errors [4];
   int          frame_alt_errors [4];
 
+  // A labelled frame is compared whole and reported once, under its label.
+  string       frame_labels [4][$];
+  string       frame_label [4];
+  string       frame_first_miss [4];
+
   // ----------------------------------------------------------------------------
   // Ring host
   // ----------------------------------------------------------------------------
@@ -354,9 +360,9 @@ module rip_tb;
 
     function automatic void fail(input string message);
       errors++;
-      if (errors <= ERROR_LIMIT)
+      if (errors <= error_limit)
         $display("ERROR %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
-      if (errors == ERROR_LIMIT)
+      if (errors == error_limit)
         $display("ERROR further errors are counted but not printed");
     endfunction
 
@@ -413,6 +419,7 @@ module rip_tb;
         ref_pose[s][1] = identity_pose();
         ing_queue[s].delete();
         exp_words[s].delete();
+        frame_labels[s].delete();
         frame_has_alt[s].delete();
         alt_words[s].delete();
         ing_in_group[s] = 0;
@@ -632,6 +639,7 @@ module rip_tb;
       end
       if (w == 0) begin
         frame_alt[s] = frame_has_alt[s].pop_front();
+        frame_label[s] = (frame_labels[s].size() > 0) ? frame_labels[s].pop_front() : "";
         frame_main_errors[s] = 0;
         frame_alt_errors[s] = 0;
       end
@@ -644,11 +652,18 @@ module rip_tb;
         logic [63:0] other = alt_words[s].pop_front();
         if (data !== expected) frame_main_errors[s]++;
         if (data !== other) frame_alt_errors[s]++;
+      end else if (data !== expected && frame_label[s] != "") begin
+        if (frame_main_errors[s] == 0)
+          frame_first_miss[s] = $sformatf("word %0d got %s expected %s", w, cells_text(data), cells_text(expected));
+        frame_main_errors[s]++;
       end else if (data !== expected) begin
         fail($sformatf("partition %0d frame %0d word %0d (row %0d, word column %0d): got %s expected %s",
                        s, frames_done[s], w, w / 32, w % 32, cells_text(data), cells_text(expected)));
       end
       if (w == IMAGE_WORDS - 1) begin
+        if (!frame_alt[s] && frame_label[s] != "" && frame_main_errors[s] != 0)
+          fail($sformatf("partition %0d frame %0d (%s): %0d words differ, first %s", s, frames_done[s],
+                         frame_label[s], frame_main_errors[s], frame_first_miss[s]));
         if (frame_alt[s]) begin
           if (frame_main_errors[s] != 0 && frame_alt_errors[s] != 0)
             fail($sformatf("partition %0d frame %0d matches neither allowed image (%0d and %0d words differ)",
@@ -1322,6 +1337,27 @@ module rip_tb;
       bring_up();
       configure_all(16'hEC00, 7);
       load_knots(0, 40);
+    endtask
+
+    function automatic bit streams_sent();
+      for (int s = 0; s < 4; s++)
+        if (pt_queue[s].size() > 0 || pt_tvalid[s]) return 0;
+      return 1;
+    endfunction
+
+    // Every frame that the model has closed is read out, and any group left
+    // in the model waits for a knot.
+    function automatic bit streams_settled();
+      if (!streams_sent()) return 0;
+      for (int s = 0; s < 4; s++)
+        if (exp_words[s].size() > 0 || read_index[s] != 0) return 0;
+      return 1;
+    endfunction
+
+    task automatic wait_settled(input int limit, input string what);
+      for (int waited = 0; waited < limit && !streams_settled(); waited++) @(negedge clk);
+      if (!streams_settled()) fail($sformatf("streams did not settle %s", what));
+      wait_cycles(20);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2003,6 +2039,153 @@ module rip_tb;
         @(negedge clk);
       for (int s = 0; s < 4; s++) no_stall_check[s] = 0;
       final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: segment window of requests
+    // ------------------------------------------------------------------------
+
+    // One request in a frame of its own, so that a wrong pose is reported once
+    // under its label. The model must take a request inside the span to its
+    // own segment and u.
+    task automatic window_request(input int s, input logic [31:0] segment, input logic [31:0] t, input bit in_span,
+                                  input string what);
+      bit          wait_knots;
+      logic [31:0] placed;
+      logic [15:0] u;
+      bit          clamp_old;
+      if (in_span) begin
+        model_clamp(t, k_shift, knot_newest, knot_count, wait_knots, placed, u, clamp_old);
+        if (wait_knots || placed != segment || u != model_u(t, k_shift) || clamp_old)
+          fail($sformatf("model takes %s (t %h) to segment %h u %h, wait %b CLAMP_OLD %b", what, t, placed, u,
+                         wait_knots, clamp_old));
+      end
+      view_points(8, 1.0, 40.0);
+      queue_group(s, t, segment[0]);
+      queue_eof(s);
+      frame_labels[s].push_back($sformatf("%s, t %h", what, t));
+    endtask
+
+    // Requests that the later revision holds are queued last in their
+    // partitions, and the knots that end their waits follow one at a time.
+    task automatic window_knot(input logic [31:0] segment);
+      queue_knot(segment);
+      wait_knots_sent(400);
+      wait_settled(20000, $sformatf("after knot %h", segment));
+    endtask
+
+    task automatic test_window();
+      logic [31:0] base = 32'h0001_FF60;
+      logic [31:0] newest;
+      logic [31:0] t;
+      int          slot = 0;
+      int          partial [$] = '{0, 1, 2, 3, 60, 97, 98, 99, 100, 125, 126, 127, 128, 129, 130, 131, 200, 226, 227,
+                                   252, 253};
+      traj_yaw_rate = 0.03;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      traj_origin = base;
+      bring_up();
+      configure_all(16'hEC00, 7);
+      start_streams();
+
+      // K = 24 with 100 knots: below OLDEST a request is clamped with CLAMP_OLD
+      top_write(T_CTRL, 16'd24);
+      top_write(T_KNOT_BASE_LO, base[15:0]);
+      top_write(T_KNOT_BASE_HI, base[31:16]);
+      queue_knots(base, 100);
+      wait_knots_sent(2000);
+      newest = knot_newest;
+      foreach (partial[i]) begin
+        window_request(slot % 4, newest - partial[i], stamp(newest - partial[i], rand_real(0.0, 0.999)),
+                       partial[i] >= 2 && partial[i] <= 98, $sformatf("K 24, 100 knots, NEWEST - %0d", partial[i]));
+        slot++;
+      end
+      window_request(slot % 4, newest + 1, stamp(newest + 1, 0.0), 1'b0, "K 24, 100 knots, NEWEST + 1 exactly");
+      wait_idle(100000);
+      check_top_registers();
+      top_write(T_FLAGS, 16'h000F);
+
+      // K = 24 with 300 knots: every usable segment lies in the window
+      queue_knots(base + 100, 200);
+      wait_knots_sent(4000);
+      newest = knot_newest;
+      slot = 0;
+      for (int d = 253; d >= 2; d--) begin
+        window_request(slot % 4, newest - d, stamp(newest - d, rand_real(0.0, 0.999)), 1'b1,
+                       $sformatf("K 24, 300 knots, NEWEST - %0d", d));
+        slot++;
+      end
+      wait_settled(300000, "after the requests inside the span");
+      if (flags != 0) fail($sformatf("model flags %b after the requests inside the span", flags));
+      check_register(TOP_NODE, T_FLAGS, 16'h0000, 16'h000F, "FLAGS after the requests inside the span");
+
+      // NEWEST - 1 to NEWEST + 2, where NEWEST + 2 is also NEWEST - 254
+      window_request(0, newest - 1, stamp(newest - 1, rand_real(0.0, 0.999)), 1'b0, "K 24, NEWEST - 1");
+      window_request(1, newest, stamp(newest, rand_real(0.0, 0.999)), 1'b0, "K 24, NEWEST");
+      window_request(2, newest + 1, stamp(newest + 1, 0.0), 1'b0, "K 24, NEWEST + 1 exactly");
+      window_request(3, newest + 1, stamp(newest + 1, 0.0) + 32'd1, 1'b0, "K 24, NEWEST + 1 and one tick");
+      window_request(0, newest + 2, stamp(newest + 2, 0.0), 1'b0, "K 24, NEWEST + 2 exactly");
+      window_request(1, newest + 2, stamp(newest + 2, 0.6), 1'b0, "K 24, NEWEST + 2.6");
+      wait_settled(40000, "after the requests at the newest knots");
+      window_knot(newest + 1);
+      window_knot(newest + 2);
+      wait_idle(40000);
+      check_top_registers();
+      top_write(T_FLAGS, 16'h000F);
+
+      // K = 28, knots 112 to 118: a timestamp 0x4xxx_xxxx is segment 116 and
+      // reads knots 115 to 118
+      top_write(T_CTRL, 16'd28);
+      traj_origin = 100;
+      top_write(T_KNOT_BASE_LO, 16'd112);
+      top_write(T_KNOT_BASE_HI, 16'd0);
+      queue_knots(112, 7);
+      wait_knots_sent(400);
+      t = 32'h4000_0000 | (rand32() & 32'h0FFF_FFFF);
+      window_request(0, 116, t, 1'b1, "K 28, segment 116");
+      window_request(1, 115, stamp(115, rand_real(0.0, 0.999)), 1'b1, "K 28, segment 115");
+      window_request(2, 114, stamp(114, rand_real(0.0, 0.999)), 1'b1, "K 28, segment 114");
+      window_request(3, 113, stamp(113, rand_real(0.0, 0.999)), 1'b1, "K 28, segment 113");
+      window_request(0, 112, stamp(112, rand_real(0.0, 0.999)), 1'b0, "K 28, segment 112");
+      window_request(1, 105, stamp(105, rand_real(0.0, 0.999)), 1'b0, "K 28, segment 105");
+      window_request(2, 110, stamp(110, rand_real(0.0, 0.999)), 1'b0, "K 28, segment 110");
+      window_request(0, 117, stamp(117, rand_real(0.0, 0.999)), 1'b0, "K 28, segment 117");
+      window_request(1, 118, stamp(118, rand_real(0.0, 0.999)), 1'b0, "K 28, segment 118");
+      window_request(2, 119, stamp(119, 0.0), 1'b0, "K 28, segment 119 exactly");
+      window_request(0, 119, stamp(119, 0.0) + 32'd1, 1'b0, "K 28, segment 119 and one tick");
+      window_request(1, 120, stamp(120, 0.5), 1'b0, "K 28, segment 120.5");
+      wait_settled(40000, "after the K 28 requests");
+      window_knot(119);
+      window_knot(120);
+      wait_idle(40000);
+      check_top_registers();
+      top_write(T_FLAGS, 16'h000F);
+
+      // K = 20 across the 12-bit segment wrap: the window runs from
+      // NEWEST - 2048 to NEWEST + 2047
+      top_write(T_CTRL, 16'd20);
+      traj_origin = 4090;
+      traj_move = 2.0;
+      top_write(T_KNOT_BASE_LO, 16'd4090);
+      top_write(T_KNOT_BASE_HI, 16'd0);
+      queue_knots(4090, 10);
+      wait_knots_sent(400);
+      newest = knot_newest;
+      window_request(0, newest - 2, stamp(newest - 2, rand_real(0.0, 0.999)), 1'b1, "K 20, NEWEST - 2");
+      window_request(1, newest - 8, stamp(newest - 8, rand_real(0.0, 0.999)), 1'b1, "K 20, NEWEST - 8");
+      window_request(2, newest - 9, stamp(newest - 9, rand_real(0.0, 0.999)), 1'b0, "K 20, NEWEST - 9");
+      window_request(3, newest - 2048, stamp(newest - 2048, rand_real(0.0, 0.999)), 1'b0, "K 20, NEWEST - 2048");
+      window_request(0, newest + 3, stamp(newest + 3, rand_real(0.0, 0.999)), 1'b0, "K 20, NEWEST + 3");
+      window_request(1, newest + 2047, stamp(newest + 2047, rand_real(0.0, 0.999)), 1'b0, "K 20, NEWEST + 2047");
+      wait_settled(40000, "after the K 20 requests");
+
+      // a gap to NEWEST + 2046 and three more knots end the later revision's waits
+      for (int i = 2046; i <= 2049; i++) window_knot(newest + 32'(i));
+      final_checks();
+      for (int s = 0; s < 4; s++)
+        if (frame_labels[s].size() != 0)
+          fail($sformatf("partition %0d: %0d labelled frames were not read out", s, frame_labels[s].size()));
     endtask
 
     // ------------------------------------------------------------------------
@@ -2762,7 +2945,7 @@ module rip_tb;
     for (int s = 0; s < 4; s++) bench.monitor_point_stream(s);
     bench.monitor_knot_stream();
     for (int s = 0; s < 4; s++) bench.monitor_image_stream(s);
-    if (errors >= ERROR_LIMIT) bench.finish_run();
+    if (errors >= error_limit) bench.finish_run();
   end
 
   always @(posedge ring_clk) begin
@@ -2792,6 +2975,7 @@ module rip_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
@@ -2842,6 +3026,7 @@ module rip_tb;
       "ring":       bench.test_ring();
       "resets":     bench.test_resets();
       "edges":      bench.test_edges();
+      "window":     bench.test_window();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

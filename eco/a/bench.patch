@@ -13,11 +13,11 @@ index f86ff70..4b2a0f4 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 2f31e2a..0beb70e 100644
+index 012779e..d749344 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -77,7 +77,8 @@
-       "+test=edges +seed=1",
+@@ -78,7 +78,8 @@
+       "+test=window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
@@ -27,10 +27,10 @@ index 2f31e2a..0beb70e 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
-index a716ba8..facfa76 100644
+index 75ee82a..d03c528 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -352,10 +352,13 @@ package rip_model_pkg;
+@@ -358,10 +358,13 @@ package rip_model_pkg;
    // Image
    // ----------------------------------------------------------------------------
  
@@ -45,10 +45,10 @@ index a716ba8..facfa76 100644
    endfunction
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 85081b3..fe8557c 100644
+index e227258..86b1427 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -2649,6 +2649,380 @@ module rip_tb;
+@@ -2832,6 +2832,380 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -429,10 +429,10 @@ index 85081b3..fe8557c 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -2842,6 +3216,7 @@ module rip_tb;
-       "ring":       bench.test_ring();
+@@ -3027,6 +3401,7 @@ module rip_tb;
        "resets":     bench.test_resets();
        "edges":      bench.test_edges();
+       "window":     bench.test_window();
 +      "margin":     bench.test_margin();
        default:      bench.fail($sformatf("unknown test %s", test_name));
      endcase

@@ -1,9 +1,9 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 2f31e2a..6a5875e 100644
+index 012779e..7d7fdb2 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -77,7 +77,8 @@
-       "+test=edges +seed=1",
+@@ -78,7 +78,8 @@
+       "+test=window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
@@ -28,7 +28,7 @@ index 75ee82a..e1a901e 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 85081b3..8b66a86 100644
+index e227258..c01bdd5 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -47,7 +47,7 @@ index 85081b3..8b66a86 100644
    real         period_ns = 0.938;
    real         ring_period_ns = 10.0;
    real         ring_phase_ns = 3.17;
-@@ -204,6 +206,9 @@ module rip_tb;
+@@ -205,6 +207,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
@@ -57,7 +57,7 @@ index 85081b3..8b66a86 100644
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -432,6 +437,7 @@ module rip_tb;
+@@ -439,6 +444,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -65,7 +65,7 @@ index 85081b3..8b66a86 100644
        end
      endfunction
  
-@@ -534,6 +540,14 @@ module rip_tb;
+@@ -541,6 +547,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -80,7 +80,7 @@ index 85081b3..8b66a86 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -552,7 +566,11 @@ module rip_tb;
+@@ -559,7 +573,11 @@ module rip_tb;
            end else begin
              pose_t pose;
              bit    clamp_old;
@@ -93,7 +93,7 @@ index 85081b3..8b66a86 100644
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1470,6 +1488,27 @@ module rip_tb;
+@@ -1506,6 +1524,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -121,7 +121,7 @@ index 85081b3..8b66a86 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1505,6 +1544,7 @@ module rip_tb;
+@@ -1541,6 +1580,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -129,7 +129,7 @@ index 85081b3..8b66a86 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1540,6 +1580,30 @@ module rip_tb;
+@@ -1576,6 +1616,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -160,7 +160,7 @@ index 85081b3..8b66a86 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2649,10 +2713,303 @@ module rip_tb;
+@@ -2832,10 +2896,303 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -464,7 +464,7 @@ index 85081b3..8b66a86 100644
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -2833,17 +3190,23 @@ module rip_tb;
+@@ -3017,18 +3374,24 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);
@@ -477,6 +477,7 @@ index 85081b3..8b66a86 100644
 -      "ring":       bench.test_ring();
 -      "resets":     bench.test_resets();
 -      "edges":      bench.test_edges();
+-      "window":     bench.test_window();
 -      default:      bench.fail($sformatf("unknown test %s", test_name));
 -    endcase
 +    bench.split_test_names();
@@ -491,6 +492,7 @@ index 85081b3..8b66a86 100644
 +        "ring":        bench.test_ring();
 +        "resets":      bench.test_resets();
 +        "edges":       bench.test_edges();
++        "window":      bench.test_window();
 +        "knot_wait":   bench.test_knot_wait();
 +        "commit_wait": bench.test_commit_wait();
 +        default:       bench.fail($sformatf("unknown test %s", test_names[i]));

@@ -1,8 +1,8 @@
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
-index a716ba8..3ee4916 100644
+index 75ee82a..e406afe 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -316,11 +316,11 @@ package rip_model_pkg;
+@@ -322,11 +322,11 @@ package rip_model_pkg;
      rc = 17'(model_remove_gain(vx) >>> 3);
    endfunction
  
@@ -19,7 +19,7 @@ index a716ba8..3ee4916 100644
      logic signed [17:0] tx;
      logic signed [17:0] ty;
      logic signed [17:0] tz;
-@@ -348,6 +348,20 @@ package rip_model_pkg;
+@@ -354,6 +354,20 @@ package rip_model_pkg;
      return (az_bin < 16'd128) && (el_bin < 16'd64) && (range_code < 17'h03FFF);
    endfunction
  
@@ -41,18 +41,18 @@ index a716ba8..3ee4916 100644
    // Image
    // ----------------------------------------------------------------------------
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 85081b3..8ced1e4 100644
+index e227258..de86baa 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -172,6 +172,7 @@ module rip_tb;
-   int          errors = 0;
+@@ -173,6 +173,7 @@ module rip_tb;
+   int          error_limit = ERROR_LIMIT;
    longint      cycle = 0;
    longint      ring_cycle = 0;
 +  string       drop_rule = "eco_c";
  
    // ----------------------------------------------------------------------------
    // Reset windows
-@@ -2566,6 +2567,129 @@ module rip_tb;
+@@ -2749,6 +2750,129 @@ module rip_tb;
        end
      endtask
  
@@ -182,7 +182,7 @@ index 85081b3..8ced1e4 100644
      task automatic test_edges();
        pose_t       saturating;
        logic [15:0] tie_u [32];
-@@ -2573,6 +2697,7 @@ module rip_tb;
+@@ -2756,6 +2880,7 @@ module rip_tb;
  
        // full sphere under an identity pose
        for (int s = 0; s < 4; s++) configure_partition(s, 16'h0000, 16'h8000, 9, 10);
@@ -190,8 +190,8 @@ index 85081b3..8ced1e4 100644
        for (int s = 0; s < 4; s++) begin
          edge_points();
          queue_group(s, stamp(10, 0.5), 1'b1);
-@@ -2794,6 +2919,10 @@ module rip_tb;
-     void'($value$plusargs("seed=%d", seed));
+@@ -2978,6 +3103,10 @@ module rip_tb;
+     void'($value$plusargs("error_limit=%d", error_limit));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
 +    void'($value$plusargs("drop_rule=%s", drop_rule));
