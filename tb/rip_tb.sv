@@ -260,6 +260,8 @@ module rip_tb;
   int          rate_beats [4];
   int          ready_low_cycles [4];
   bit          no_stall_check [4];
+  longint      stall_origin = 0;
+  longint      header_cycle [4];
 
   // ----------------------------------------------------------------------------
   // Knot stream
@@ -270,6 +272,7 @@ module rip_tb;
   int          kn_gap_pct = 0;
   int          kn_accepted = 0;
   longint      kn_first_after_reset = -1;
+  longint      kn_last_beat_cycle = -1;
 
   // ----------------------------------------------------------------------------
   // Image streams
@@ -588,6 +591,7 @@ module rip_tb;
       if (pt_tvalid[s] && pt_ready_seen[s] === 1'b1) begin
         pt_fired[s] = 1;
         pt_accepted[s]++;
+        if (pt_tdata[s][63]) header_cycle[s] = cycle;
         if (!core_window()) begin
           if (!enable_allowed[s]) fail($sformatf("partition %0d accepted a beat while disabled", s));
           if (rate_window[s] && rate_last[s] < 0) begin
@@ -600,7 +604,8 @@ module rip_tb;
       end else if (pt_tvalid[s]) begin
         if (rate_window[s] && rate_last[s] < 0) ready_low_cycles[s]++;
         if (no_stall_check[s] && !core_window())
-          fail($sformatf("partition %0d held pt_tready low with a full-rate stream", s));
+          fail($sformatf("partition %0d held pt_tready low with a full-rate stream, %0d cycles after the first headers",
+                         s, cycle - stall_origin));
       end
     endtask
 
@@ -612,6 +617,7 @@ module rip_tb;
       if (kn_tvalid && kn_ready_seen === 1'b1) begin
         kn_fired = 1;
         kn_accepted++;
+        if (kn_tlast) kn_last_beat_cycle = cycle;
         if (!core_window()) begin
           if (kn_first_after_reset < 0) kn_first_after_reset = cycle;
           knot_beat({kn_tlast, kn_tdata});
@@ -1339,6 +1345,34 @@ module rip_tb;
       load_knots(0, 40);
     endtask
 
+    // Configuration in the order of the integration notes at K = 20: knot
+    // base, reference poses, knots from segment 0, then each partition with
+    // its enable last. The identity is the poses' reset value and is not
+    // written again.
+    task automatic normal_setup(input int knots, input pose_t reference);
+      traj_origin = 0;
+      bring_up();
+      top_write(T_KNOT_BASE_LO, 16'h0000);
+      top_write(T_KNOT_BASE_HI, 16'h0000);
+      if (reference != identity_pose()) commit_all_sensors(reference, 1'b0);
+      queue_knots(0, knots);
+      wait_knots_sent(40 * knots + 200);
+      for (int s = 0; s < 4; s++) begin
+        configure_partition(s, 16'h0000, 16'hEC00, 9, 7);
+        part_write(s, P_CTRL, 16'h0001);
+      end
+    endtask
+
+    // Returns a quarter cycle after the rising edge that starts cycle target,
+    // or after the next one if that has passed. A beat queued then is offered
+    // at the falling edge and taken at the rising edge of cycle target + 1.
+    task automatic wait_for_cycle(input longint target);
+      do begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end while (cycle < target);
+    endtask
+
     function automatic bit streams_sent();
       for (int s = 0; s < 4; s++)
         if (pt_queue[s].size() > 0 || pt_tvalid[s]) return 0;
@@ -1364,22 +1398,37 @@ module rip_tb;
     // Test: sustained workload
     // ------------------------------------------------------------------------
 
+    // The knot stream keeps pace with the timestamps: they advance one knot
+    // interval per round of groups, and one knot arrives in each round. Its
+    // last beat lands 22 to 24, 44 to 46 or 68 to 70 cycles after the round's
+    // headers, around the issues for the second, third and fourth partition.
     task automatic test_workload();
-      int   groups = 6;
-      real  rate;
-      real  lowest = 1.0e9;
-      int   stalls;
-      standard_setup(0.01, 0.0, 0.0);
+      int     groups = 6;
+      int     phases [6] = '{68, 22, 44, 70, 24, 46};
+      longint first_headers;
+      real    rate;
+      real    lowest = 1.0e9;
+      int     stalls;
+      traj_yaw_rate = 0.01;
+      traj_tilt = 0.0;
+      traj_move = 0.0;
+      normal_setup(10, identity_pose());
       clear_statistics();
       for (int s = 0; s < 4; s++) begin
         for (int g = 0; g < groups; g++) begin
           firing_points(s, GROUP_POINTS, 0.05 * s);
-          queue_group(s, stamp(32'(4 + 4 * g), 0.25 * s), 1'b1);
+          queue_group(s, stamp(32'(5 + g), 0.25 * s), 1'b1);
         end
         queue_eof(s);
         rate_window[s] = 1;
       end
-      start_streams();
+      wait_for_cycle(cycle + 1);
+      first_headers = cycle + 1;
+      pt_go = 4'hF;
+      for (int g = 0; g < groups; g++) begin
+        wait_for_cycle(first_headers + (GROUP_POINTS + 1) * g + phases[g] - 3);
+        queue_knot(32'(10 + g));
+      end
       wait_idle(100000);
       for (int s = 0; s < 4; s++) begin
         if (rate_first[s] < 0 || rate_last[s] < 0) begin
@@ -1389,6 +1438,9 @@ module rip_tb;
         rate = real'(rate_beats[s]) / real'(rate_last[s] - rate_first[s] + 1);
         $display("partition %0d: %0d beats in %0d cycles, pt_tready low in %0d of them", s, rate_beats[s],
                  rate_last[s] - rate_first[s] + 1, ready_low_cycles[s]);
+        if (ready_low_cycles[s] != 0)
+          fail($sformatf("partition %0d refused beats in %0d cycles of the sustained workload", s,
+                         ready_low_cycles[s]));
         if (rate < lowest) lowest = rate;
       end
       $display("FIGURE point_rate %0.3f", lowest);
@@ -2032,12 +2084,80 @@ module rip_tb;
         queue_eof(s);
       end
       @(negedge clk);
+      stall_origin = cycle + 1;
       for (int s = 0; s < 4; s++) no_stall_check[s] = 1;
       pt_go = 4'hF;
       while (pt_queue[0].size() > 0 || pt_queue[1].size() > 0 || pt_queue[2].size() > 0 || pt_queue[3].size() > 0
              || pt_tvalid != 4'h0)
         @(negedge clk);
       for (int s = 0; s < 4; s++) no_stall_check[s] = 0;
+      final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: knot writes under full-rate traffic
+    // ------------------------------------------------------------------------
+
+    // All four partitions take a header in one cycle and then send groups back
+    // to back, with timestamps inside the span. In each round of groups one
+    // knot arrives, its last beat landing the given number of cycles after
+    // the round's headers. No beat may be refused up to the end-of-frame marker.
+    task automatic knot_phase_frame(input int points, input int phases [$]);
+      logic [31:0] segment = knot_newest - 4;
+      logic [31:0] first_knot = knot_newest + 1;
+      longint      first_headers;
+      longint      landing;
+      pt_go = 4'h0;
+      clear_statistics();
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < phases.size(); g++) begin
+          firing_points(s, points, 0.05 * s);
+          queue_group(s, stamp(segment + 32'(g % 2), 0.1 + 0.2 * s), 1'b1);
+        end
+        queue_eof(s);
+        rate_window[s] = 1;
+      end
+      wait_for_cycle(cycle + 1);
+      first_headers = cycle + 1;
+      stall_origin = first_headers;
+      for (int s = 0; s < 4; s++) no_stall_check[s] = 1;
+      pt_go = 4'hF;
+      wait_for_cycle(first_headers);
+      for (int s = 0; s < 4; s++)
+        if (header_cycle[s] != first_headers)
+          fail($sformatf("partition %0d did not take its first header with the others", s));
+      foreach (phases[g]) begin
+        landing = first_headers + (points + 1) * g + phases[g];
+        wait_for_cycle(landing - 3);
+        queue_knot(first_knot + 32'(g));
+        wait_for_cycle(landing);
+        if (kn_last_beat_cycle != landing)
+          fail($sformatf("knot %0d ended %0d cycles after the headers of its round, not %0d", first_knot + 32'(g),
+                         kn_last_beat_cycle - landing + phases[g], phases[g]));
+      end
+      while (!streams_sent()) @(negedge clk);
+      for (int s = 0; s < 4; s++) no_stall_check[s] = 0;
+      $display("knots %0d to %0d cycles after the headers, %0d-point groups: pt_tready low in %0d, %0d, %0d, %0d cycles",
+               phases[0], phases[phases.size() - 1], points, ready_low_cycles[0], ready_low_cycles[1],
+               ready_low_cycles[2], ready_low_cycles[3]);
+      wait_idle(20000);
+      clear_statistics();
+    endtask
+
+    // The knots' last beats sweep the cycles around the issues for the second,
+    // third and fourth partition, one spline interval apart.
+    task automatic test_knot_phases();
+      int phases [$];
+      traj_yaw_rate = 0.01;
+      traj_tilt = 0.01;
+      traj_move = 4.0;
+      normal_setup(10, make_ref(0.03, 0.01, -0.02, 0.2, -0.1, 0.05));
+      for (int points = 128; points >= 127; points--)
+        for (int centre = 22; centre <= 66; centre += 22) begin
+          phases.delete();
+          for (int phase = centre - 4; phase <= centre + 4; phase++) phases.push_back(phase);
+          knot_phase_frame(points, phases);
+        end
       final_checks();
     endtask
 
@@ -2993,6 +3113,7 @@ module rip_tb;
       frame_main_errors[s] = 0;
       frame_alt_errors[s] = 0;
       no_stall_check[s] = 0;
+      header_cycle[s] = -1;
       firing_index[s] = 0;
     end
     for (int node = 0; node < 5; node++) read_since_ring_reset[node] = 0;
@@ -3026,6 +3147,7 @@ module rip_tb;
       "ring":       bench.test_ring();
       "resets":     bench.test_resets();
       "edges":      bench.test_edges();
+      "knot_phases": bench.test_knot_phases();
       "window":     bench.test_window();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase

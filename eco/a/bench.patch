@@ -13,10 +13,10 @@ index f86ff70..4b2a0f4 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 012779e..d749344 100644
+index bba2f85..34e2883 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -78,7 +78,8 @@
+@@ -79,7 +79,8 @@
        "+test=window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
@@ -45,10 +45,10 @@ index 75ee82a..d03c528 100644
    endfunction
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index e227258..86b1427 100644
+index e4161dd..f0d0635 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -2832,6 +2832,380 @@ module rip_tb;
+@@ -2952,6 +2952,380 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -429,9 +429,9 @@ index e227258..86b1427 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3027,6 +3401,7 @@ module rip_tb;
-       "resets":     bench.test_resets();
+@@ -3149,6 +3523,7 @@ module rip_tb;
        "edges":      bench.test_edges();
+       "knot_phases": bench.test_knot_phases();
        "window":     bench.test_window();
 +      "margin":     bench.test_margin();
        default:      bench.fail($sformatf("unknown test %s", test_name));

@@ -1,8 +1,8 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 012779e..7d7fdb2 100644
+index bba2f85..1fb6441 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -78,7 +78,8 @@
+@@ -79,7 +79,8 @@
        "+test=window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
@@ -28,7 +28,7 @@ index 75ee82a..e1a901e 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index e227258..c01bdd5 100644
+index e4161dd..1234b37 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -57,7 +57,7 @@ index e227258..c01bdd5 100644
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -439,6 +444,7 @@ module rip_tb;
+@@ -442,6 +447,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -65,7 +65,7 @@ index e227258..c01bdd5 100644
        end
      endfunction
  
-@@ -541,6 +547,14 @@ module rip_tb;
+@@ -544,6 +550,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -80,7 +80,7 @@ index e227258..c01bdd5 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -559,7 +573,11 @@ module rip_tb;
+@@ -562,7 +576,11 @@ module rip_tb;
            end else begin
              pose_t pose;
              bit    clamp_old;
@@ -93,7 +93,7 @@ index e227258..c01bdd5 100644
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1506,6 +1524,27 @@ module rip_tb;
+@@ -1558,6 +1576,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -121,7 +121,7 @@ index e227258..c01bdd5 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1541,6 +1580,7 @@ module rip_tb;
+@@ -1593,6 +1632,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -129,7 +129,7 @@ index e227258..c01bdd5 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1576,6 +1616,30 @@ module rip_tb;
+@@ -1628,6 +1668,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -160,7 +160,7 @@ index e227258..c01bdd5 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2832,10 +2896,303 @@ module rip_tb;
+@@ -2952,10 +3016,303 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -464,7 +464,7 @@ index e227258..c01bdd5 100644
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -3017,18 +3374,24 @@ module rip_tb;
+@@ -3138,19 +3495,25 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);
@@ -477,6 +477,7 @@ index e227258..c01bdd5 100644
 -      "ring":       bench.test_ring();
 -      "resets":     bench.test_resets();
 -      "edges":      bench.test_edges();
+-      "knot_phases": bench.test_knot_phases();
 -      "window":     bench.test_window();
 -      default:      bench.fail($sformatf("unknown test %s", test_name));
 -    endcase
@@ -492,6 +493,7 @@ index e227258..c01bdd5 100644
 +        "ring":        bench.test_ring();
 +        "resets":      bench.test_resets();
 +        "edges":       bench.test_edges();
++        "knot_phases": bench.test_knot_phases();
 +        "window":      bench.test_window();
 +        "knot_wait":   bench.test_knot_wait();
 +        "commit_wait": bench.test_commit_wait();
