@@ -13,14 +13,17 @@ module rip_arbiter (
 
     input  logic [4:0]       knot_shift,
     input  logic             span_ready,
-    input  logic [31:0]      span_last,
-    input  logic [31:0]      span_first,
+    input  logic [7:0]       span_last,
+    input  logic [7:0]       span_first,
+    input  logic [31:0]      newest_next,
+    input  logic [8:0]       count,
+    input  logic             knot_write,
 
     output logic             req_valid,
     input  logic             req_ready,
     output logic [1:0]       req_sensor,
     output logic             req_frame,
-    output logic [31:0]      req_seg,
+    output logic [7:0]       req_seg,
     output logic [15:0]      req_u,
 
     output logic             clamp_old_set,
@@ -155,57 +158,89 @@ module rip_arbiter (
     end
 
     // ------------------------------------------------------------------------
-    // Span check
+    // Segment window
     // ------------------------------------------------------------------------
 
-    // Segments are compared modulo 2^(32 - K). The difference of two
-    // segments is read as a signed number of that width through masks
-    // that pick its sign bit and its valid bits.
-    logic [31:0] seg_sign;
-    logic [31:0] seg_mask;
-    logic [3:0]  past_newest;
-    logic [3:0]  before_oldest;
+    // A timestamp gives its segment n modulo 2^(32 - K). It is placed in the
+    // window of 2^(32 - K) segments from NEWEST - back to NEWEST - back +
+    // 2^(32 - K) - 1, with back = 2^(31 - K) for K up to 23 and 2^(32 - K) - 3
+    // above, and the checks below compare its offset in that window.
+    logic [31:0]        window_mask;
+    logic signed [32:0] window_back;
+    logic [31:0]        window_base;
 
     always_ff @(posedge clk) begin
-        seg_sign <= 32'h8000_0000 >> knot_shift;
-        seg_mask <= 32'hFFFF_FFFF >> knot_shift;
-    end
-
-    // n + 2 > NEWEST is n - span_last > 0, and n - 1 < OLDEST is n - span_first < 0
-    for (genvar sensor = 0; sensor < 4; sensor++) begin : g_check
-        logic [31:0] last_diff;
-        logic [31:0] first_diff;
-
-        assign last_diff  = pend_seg[sensor] - span_last;
-        assign first_diff = pend_seg[sensor] - span_first;
-
-        always_ff @(posedge clk) begin
-            past_newest[sensor]   <= ~|(last_diff & seg_sign) & |(last_diff & seg_mask);
-            before_oldest[sensor] <= |(first_diff & seg_sign);
+        window_mask <= 32'hFFFF_FFFF >> knot_shift;
+        if (knot_shift <= 5'd23) begin
+            window_back <= 33'(32'h8000_0000 >> knot_shift);
+        end else begin
+            window_back <= 33'(32'hFFFF_FFFF >> knot_shift) - 33'sd2;
         end
     end
 
-    // A knot write moves the span. The checks of the cycle after it were
-    // made against the old span, so no request issues in that cycle.
-    logic        seen_ready;
-    logic [31:0] seen_last;
-    logic [31:0] seen_first;
-    logic        span_steady;
-
+    // NEWEST - back, in step with NEWEST
     always_ff @(posedge clk) begin
-        seen_ready <= span_ready;
-        seen_last  <= span_last;
-        seen_first <= span_first;
+        window_base <= newest_next - 32'(window_back);
     end
 
-    assign span_steady = (seen_ready == span_ready) & (seen_last == span_last) & (seen_first == span_first);
+    // Offset limits. The second of each pair holds after the knot in the
+    // holding register is written, when NEWEST is one higher, the offset one
+    // lower and a request at offset 0 moves to the top of the window.
+    logic [8:0]         usable;
+    logic [8:0]         usable_next;
+    logic signed [32:0] newest_limit;
+    logic signed [32:0] oldest_limit;
+    logic signed [32:0] oldest_limit_next;
+
+    assign usable            = count[8] ? 9'd255 : count;
+    assign usable_next       = (count >= 9'd255) ? 9'd255 : count + 9'd1;
+    assign newest_limit      = window_back - 33'sd1;
+    assign oldest_limit      = window_back + 33'sd2 - 33'(usable);
+    assign oldest_limit_next = window_back + 33'sd3 - 33'(usable_next);
+
+    // ------------------------------------------------------------------------
+    // Span check
+    // ------------------------------------------------------------------------
+
+    // n' + 2 > NEWEST is offset >= back - 1, and n' - 1 < OLDEST is
+    // offset < back + 2 - USABLE. A knot write in the cycle of the check
+    // selects the limits that hold after it, so the cycle after a write can
+    // issue.
+    logic [3:0]       past_newest;
+    logic [3:0]       before_oldest;
+    logic [3:0][7:0]  place_slot;
+
+    for (genvar sensor = 0; sensor < 4; sensor++) begin : g_check
+        logic [31:0]        offset;
+        logic signed [32:0] offset_signed;
+        logic               at_bottom;
+        logic               past_now;
+        logic               past_next;
+        logic               before_now;
+        logic               before_next;
+
+        assign offset        = (pend_seg[sensor] - window_base) & window_mask;
+        assign offset_signed = $signed({1'b0, offset});
+        assign at_bottom     = offset == 32'd0;
+
+        assign past_now    = offset_signed >= newest_limit;
+        assign past_next   = at_bottom | (offset_signed >= window_back);
+        assign before_now  = offset_signed < oldest_limit;
+        assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
+
+        always_ff @(posedge clk) begin
+            past_newest[sensor]   <= knot_write ? past_next : past_now;
+            before_oldest[sensor] <= knot_write ? before_next : before_now;
+            place_slot[sensor]    <= window_base[7:0] + offset[7:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Issue
     // ------------------------------------------------------------------------
 
     // A request past the newest knot is clamped without a flag in this revision
-    assign req_valid  = |pend_ready & span_ready & span_steady;
+    assign req_valid  = |pend_ready & span_ready;
     assign req_sensor = grant;
     assign req_frame  = pend_frame[grant];
 
@@ -217,7 +252,7 @@ module rip_arbiter (
             req_seg = span_first;
             req_u   = 16'h0000;
         end else begin
-            req_seg = pend_seg[grant];
+            req_seg = place_slot[grant];
             req_u   = pend_u[grant];
         end
     end

@@ -23,10 +23,12 @@ module rip_knot_store (
     output logic [63:0] knot_rd_pos,
 
     output logic [31:0] newest,
+    output logic [31:0] newest_next,
+    output logic        knot_write,
     output logic [8:0]  count,
     output logic        span_ready,
-    output logic [31:0] span_last,
-    output logic [31:0] span_first
+    output logic [7:0]  span_last,
+    output logic [7:0]  span_first
 );
 
     // ------------------------------------------------------------------------
@@ -50,6 +52,7 @@ module rip_knot_store (
 
     assign write_now  = hold_valid & !knot_rd_en & !issue & !burst_wait;
     assign hold_taken = write_now;
+    assign knot_write = write_now;
 
     // SRAM port
     logic       ram_ce;
@@ -89,17 +92,19 @@ module rip_knot_store (
     // Newest knot and span
     // ------------------------------------------------------------------------
 
-    // span_last is NEWEST - 2 and span_first is OLDEST + 1, both updated
-    // with NEWEST so that a check in the cycle after a write sees the new span.
+    // span_last and span_first are the slots of NEWEST - 2 and OLDEST + 1,
+    // the clamp targets, and move in the same cycle as NEWEST.
     logic usable_full;
 
     assign usable_full = count[8] | (count[7:0] == 8'hFF);
 
+    assign newest_next = (write_now && !store_clear) ? hold_seg : newest;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             newest <= 32'd0;
-        end else if (write_now && !store_clear) begin
-            newest <= hold_seg;
+        end else begin
+            newest <= newest_next;
         end
     end
 
@@ -120,11 +125,11 @@ module rip_knot_store (
 
     always_ff @(posedge clk) begin
         if (write_now) begin
-            span_last <= hold_seg - 32'd2;
+            span_last <= hold_seg[7:0] - 8'd2;
             if (hold_restart) begin
-                span_first <= hold_seg + 32'd1;
+                span_first <= hold_seg[7:0] + 8'd1;
             end else if (usable_full) begin
-                span_first <= span_first + 32'd1;
+                span_first <= span_first + 8'd1;
             end
         end
     end

@@ -15,7 +15,7 @@ module rip_spline
     output logic         req_ready,
     input  logic [1:0]   req_sensor,
     input  logic         req_frame,
-    input  logic [31:0]  req_seg,
+    input  logic [7:0]   req_seg,
     input  logic [15:0]  req_u,
 
     output logic         knot_rd_en,
@@ -43,11 +43,11 @@ module rip_spline
     localparam int POSE_RESIDUE = POSE_PHASE % INTERVAL;
     localparam int BASIS_AGE    = BASIS_PHASE / INTERVAL;
 
-    // Segment bits above the slot, the segment field of the delta beat and
-    // the spare field of the position beat are not needed here
+    // The segment field of the delta beat and the spare field of the
+    // position beat are not needed here
     logic unused_inputs;
 
-    assign unused_inputs = ^{req_seg[31:8], knot_rd_delta[63:48], knot_rd_pos[63:48]};
+    assign unused_inputs = ^{knot_rd_delta[63:48], knot_rd_pos[63:48]};
 
     // ------------------------------------------------------------------------
     // Issue and request ages
@@ -143,7 +143,7 @@ module rip_spline
 
     always_ff @(posedge request_clk) begin
         request_u    <= req_u;
-        request_slot <= req_seg[7:0] - 8'd1;
+        request_slot <= req_seg - 8'd1;
     end
 
     // ------------------------------------------------------------------------

@@ -350,8 +350,10 @@ module rip_top (
     );
 
     logic         span_ready;
-    logic [31:0]  span_last;
-    logic [31:0]  span_first;
+    logic [7:0]   span_last;
+    logic [7:0]   span_first;
+    logic [31:0]  newest_next;
+    logic         knot_write;
     logic         req_valid;
     logic         req_ready;
     logic         issue;
@@ -381,6 +383,8 @@ module rip_top (
         .knot_rd_delta (knot_rd_delta),
         .knot_rd_pos   (knot_rd_pos),
         .newest        (newest),
+        .newest_next   (newest_next),
+        .knot_write    (knot_write),
         .count         (knot_count),
         .span_ready    (span_ready),
         .span_last     (span_last),
@@ -393,7 +397,7 @@ module rip_top (
 
     logic [1:0]   req_sensor;
     logic         req_frame;
-    logic [31:0]  req_seg;
+    logic [7:0]   req_seg;
     logic [15:0]  req_u;
     logic         spline_valid;
     logic [1:0]   spline_sensor;
@@ -410,6 +414,9 @@ module rip_top (
         .span_ready     (span_ready),
         .span_last      (span_last),
         .span_first     (span_first),
+        .newest_next    (newest_next),
+        .count          (knot_count),
+        .knot_write     (knot_write),
         .req_valid      (req_valid),
         .req_ready      (req_ready),
         .req_sensor     (req_sensor),

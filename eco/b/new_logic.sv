@@ -5,47 +5,51 @@
 // The logic that ECO b adds to the top, cut at the base signals it reads. Its
 // synthesized size is the measure of the change; the design uses the patch.
 module rip_eco_b_logic (
-    input  logic             clk,
-    input  logic [3:0]       pend_clk,
-    input  logic             rst_n,
+    input  logic                    clk,
+    input  logic [3:0]              pend_clk,
+    input  logic                    rst_n,
 
-    input  logic [3:0][31:0] input_time,
-    input  logic [4:0]       knot_shift,
-    input  logic [3:0][31:0] pend_seg,
-    input  logic [3:0]       pend_ready,
-    input  logic [31:0]      newest,
-    input  logic [31:0]      seg_sign,
-    input  logic [31:0]      seg_mask,
-    input  logic             span_ready,
-    input  logic             span_steady,
+    input  logic [3:0][31:0]        input_time,
+    input  logic [4:0]              knot_shift,
+    input  logic [3:0][31:0]        offset,
+    input  logic signed [32:0]      window_back,
+    input  logic                    knot_write,
+    input  logic [3:0]              pend_ready,
+    input  logic                    span_ready,
 
-    input  logic             flags_write,
-    input  logic             flags_read,
-    input  logic             clear_wait,
+    input  logic                    flags_write,
+    input  logic                    flags_read,
+    input  logic                    clear_wait,
 
-    output logic [3:0]       eligible,
-    output logic             read_wait
+    output logic [3:0]              eligible,
+    output logic                    read_wait
 );
 
     // Wait check
-    logic [3:0] fraction;
-    logic [3:0] far_ahead;
+    logic [3:0]         fraction;
+    logic [3:0]         far_ahead;
+    logic signed [32:0] wait_limit;
+
+    assign wait_limit = window_back + 33'sd2;
 
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_wait
-        logic [31:0] newest_diff;
-        logic        ahead;
-        logic        two_ahead;
+        logic signed [32:0] offset_signed;
+        logic               far_now;
+        logic               far_next;
 
         always_ff @(posedge pend_clk[sensor]) begin
             fraction[sensor] <= |(input_time[sensor] & ~(32'hFFFF_FFFF << knot_shift));
         end
 
-        assign newest_diff = pend_seg[sensor] - newest;
-        assign ahead       = ~|(newest_diff & seg_sign);
-        assign two_ahead   = |(newest_diff & seg_mask & 32'hFFFF_FFFE);
+        assign offset_signed = $signed({1'b0, offset[sensor]});
+        assign far_now       = (offset_signed >= wait_limit)
+                             | ((offset_signed == wait_limit - 33'sd1) & fraction[sensor]);
+        assign far_next      = (offset[sensor] == 32'd0)
+                             | (offset_signed >= wait_limit + 33'sd1)
+                             | ((offset_signed == wait_limit) & fraction[sensor]);
 
         always_ff @(posedge clk) begin
-            far_ahead[sensor] <= ahead & (two_ahead | (newest_diff[0] & fraction[sensor]));
+            far_ahead[sensor] <= knot_write ? far_next : far_now;
         end
     end
 
@@ -58,7 +62,7 @@ module rip_eco_b_logic (
     logic       knot_wait_set;
     logic       status_wait;
 
-    assign check_settled = span_ready & span_steady;
+    assign check_settled = span_ready;
     assign wait_start    = pend_ready & far_ahead & ~waiting & {4{check_settled}};
 
     always_ff @(posedge clk) begin

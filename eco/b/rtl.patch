@@ -1,16 +1,8 @@
 diff --git a/rtl/rip_arbiter.sv b/rtl/rip_arbiter.sv
-index 301991a..615d2dc 100644
+index 70ae7f4..76f51ef 100644
 --- a/rtl/rip_arbiter.sv
 +++ b/rtl/rip_arbiter.sv
-@@ -15,6 +15,7 @@ module rip_arbiter (
-     input  logic             span_ready,
-     input  logic [31:0]      span_last,
-     input  logic [31:0]      span_first,
-+    input  logic [31:0]      newest,
- 
-     output logic             req_valid,
-     input  logic             req_ready,
-@@ -24,6 +25,7 @@ module rip_arbiter (
+@@ -27,6 +27,7 @@ module rip_arbiter (
      output logic [15:0]      req_u,
  
      output logic             clamp_old_set,
@@ -18,7 +10,7 @@ index 301991a..615d2dc 100644
      output logic [7:0]       request_in_use,
      output logic [3:0]       sensor_frame
  );
-@@ -63,6 +65,8 @@ module rip_arbiter (
+@@ -66,6 +67,8 @@ module rip_arbiter (
      logic [3:0][31:0] pend_seg;
      logic [3:0][15:0] pend_u;
      logic [3:0]       pend_frame;
@@ -27,7 +19,7 @@ index 301991a..615d2dc 100644
      logic [1:0]       grant;
      logic             issue;
  
-@@ -74,6 +78,7 @@ module rip_arbiter (
+@@ -77,6 +80,7 @@ module rip_arbiter (
          logic [31:0] seg_value;
          logic [15:0] u_value;
          logic        frame_value;
@@ -35,7 +27,7 @@ index 301991a..615d2dc 100644
  
          rip_clock_gate u_pend_gate (
              .clk     (clk),
-@@ -88,9 +93,15 @@ module rip_arbiter (
+@@ -91,9 +95,15 @@ module rip_arbiter (
              frame_value <= input_frame[sensor];
          end
  
@@ -54,7 +46,7 @@ index 301991a..615d2dc 100644
  
          always_ff @(posedge clk) begin
              if (!rst_n) begin
-@@ -135,12 +146,16 @@ module rip_arbiter (
+@@ -138,12 +148,16 @@ module rip_arbiter (
      // Round robin
      // ------------------------------------------------------------------------
  
@@ -72,40 +64,60 @@ index 301991a..615d2dc 100644
                  grant = last_served + 2'(step) + 2'd1;
              end
          end
-@@ -185,6 +200,22 @@ module rip_arbiter (
+@@ -191,12 +205,14 @@ module rip_arbiter (
+     logic signed [32:0] newest_limit;
+     logic signed [32:0] oldest_limit;
+     logic signed [32:0] oldest_limit_next;
++    logic signed [32:0] wait_limit;
+ 
+     assign usable            = count[8] ? 9'd255 : count;
+     assign usable_next       = (count >= 9'd255) ? 9'd255 : count + 9'd1;
+     assign newest_limit      = window_back - 33'sd1;
+     assign oldest_limit      = window_back + 33'sd2 - 33'(usable);
+     assign oldest_limit_next = window_back + 33'sd3 - 33'(usable_next);
++    assign wait_limit        = window_back + 33'sd2;
+ 
+     // ------------------------------------------------------------------------
+     // Span check
+@@ -218,6 +234,8 @@ module rip_arbiter (
+         logic               past_next;
+         logic               before_now;
+         logic               before_next;
++        logic               far_now;
++        logic               far_next;
+ 
+         assign offset        = (pend_seg[sensor] - window_base) & window_mask;
+         assign offset_signed = $signed({1'b0, offset});
+@@ -228,9 +246,18 @@ module rip_arbiter (
+         assign before_now  = offset_signed < oldest_limit;
+         assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
+ 
++        // t more than one interval past NEWEST is n' - NEWEST >= 2, or
++        // n' - NEWEST = 1 with a nonzero fraction
++        assign far_now  = (offset_signed >= wait_limit)
++                        | ((offset_signed == wait_limit - 33'sd1) & pend_fraction[sensor]);
++        assign far_next = at_bottom
++                        | (offset_signed >= wait_limit + 33'sd1)
++                        | ((offset_signed == wait_limit) & pend_fraction[sensor]);
++
+         always_ff @(posedge clk) begin
+             past_newest[sensor]   <= knot_write ? past_next : past_now;
+             before_oldest[sensor] <= knot_write ? before_next : before_now;
++            far_ahead[sensor]     <= knot_write ? far_next : far_now;
+             place_slot[sensor]    <= window_base[7:0] + offset[7:0];
          end
      end
- 
-+    // t - NEWEST * 2^K > 2^K is n - NEWEST > 1, or n - NEWEST = 1 with a
-+    // nonzero fraction
-+    for (genvar sensor = 0; sensor < 4; sensor++) begin : g_wait
-+        logic [31:0] newest_diff;
-+        logic        ahead;
-+        logic        two_ahead;
-+
-+        assign newest_diff = pend_seg[sensor] - newest;
-+        assign ahead       = ~|(newest_diff & seg_sign);
-+        assign two_ahead   = |(newest_diff & seg_mask & 32'hFFFF_FFFE);
-+
-+        always_ff @(posedge clk) begin
-+            far_ahead[sensor] <= ahead & (two_ahead | (newest_diff[0] & pend_fraction[sensor]));
-+        end
-+    end
-+
-     // A knot write moves the span. The checks of the cycle after it were
-     // made against the old span, so no request issues in that cycle.
-     logic        seen_ready;
-@@ -204,8 +235,7 @@ module rip_arbiter (
+@@ -239,8 +266,7 @@ module rip_arbiter (
      // Issue
      // ------------------------------------------------------------------------
  
 -    // A request past the newest knot is clamped without a flag in this revision
--    assign req_valid  = |pend_ready & span_ready & span_steady;
-+    assign req_valid  = |eligible & span_ready & span_steady;
+-    assign req_valid  = |pend_ready & span_ready;
++    assign req_valid  = |eligible & span_ready;
      assign req_sensor = grant;
      assign req_frame  = pend_frame[grant];
  
-@@ -230,4 +260,28 @@ module rip_arbiter (
+@@ -265,4 +291,27 @@ module rip_arbiter (
          end
      end
  
@@ -113,14 +125,13 @@ index 301991a..615d2dc 100644
 +    // Knot wait flag
 +    // ------------------------------------------------------------------------
 +
-+    // The check is stale in the cycle after a knot write and meaningless
-+    // below four knots, so waiting holds its value then. A wait that lasts
-+    // across several knot writes sets the flag once.
++    // The check is meaningless below four knots, so waiting holds its value
++    // then. A wait that lasts across several knot writes sets the flag once.
 +    logic       check_settled;
 +    logic [3:0] waiting;
 +    logic [3:0] wait_start;
 +
-+    assign check_settled = span_ready & span_steady;
++    assign check_settled = span_ready;
 +    assign wait_start    = pend_ready & far_ahead & ~waiting & {4{check_settled}};
 +
 +    always_ff @(posedge clk) begin
@@ -135,10 +146,10 @@ index 301991a..615d2dc 100644
 +
  endmodule
 diff --git a/rtl/rip_top.sv b/rtl/rip_top.sv
-index 0e83a6a..9f09bee 100644
+index 06cdc78..b601a1a 100644
 --- a/rtl/rip_top.sv
 +++ b/rtl/rip_top.sv
-@@ -281,6 +281,7 @@ module rip_top (
+@@ -284,6 +284,7 @@ module rip_top (
      logic [8:0]   knot_count;
      logic [31:0]  newest;
      logic         clamp_old_set;
@@ -146,7 +157,7 @@ index 0e83a6a..9f09bee 100644
      logic         knot_gap_set;
      logic         knot_discard_set;
      logic [3:0]   sensor_frame;
-@@ -307,6 +308,7 @@ module rip_top (
+@@ -310,6 +311,7 @@ module rip_top (
          .clamp_old_set    (clamp_old_set),
          .knot_gap_set     (knot_gap_set),
          .knot_discard_set (knot_discard_set),
@@ -154,15 +165,7 @@ index 0e83a6a..9f09bee 100644
          .sensor_frame     (sensor_frame),
          .pose_in_use      (request_in_use | spline_in_use),
          .ref_sel          (ref_sel),
-@@ -407,6 +409,7 @@ module rip_top (
-         .span_ready     (span_ready),
-         .span_last      (span_last),
-         .span_first     (span_first),
-+        .newest         (newest),
-         .req_valid      (req_valid),
-         .req_ready      (req_ready),
-         .req_sensor     (req_sensor),
-@@ -414,6 +417,7 @@ module rip_top (
+@@ -424,6 +426,7 @@ module rip_top (
          .req_seg        (req_seg),
          .req_u          (req_u),
          .clamp_old_set  (clamp_old_set),
