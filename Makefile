@@ -305,10 +305,10 @@ ci:
 signoff-ci: ci
 
 ci-function-part:
-	signoff run signoff/rip_part.toml --only lock,design,bench,mutants
+	signoff run signoff/rip_part.toml --only lock,design,bench,mutants,coverage
 
 ci-function-top:
-	signoff run signoff/rip_top.toml --only lock,design,bench,mutants
+	signoff run signoff/rip_top.toml --only lock,design,bench,mutants,coverage
 
 ci-model:
 	mkdir -p build/ci/model
