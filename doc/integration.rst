@@ -176,12 +176,18 @@ not in use, by the following steps.
 1. Read p from bit 0 of the partition's ``STATUS`` (its ingress parity).
 2. Read ``SENSOR_STATUS`` until bit s, the parity of the sensor's last request
    at the top, equals p. All requests of the earlier frame have then reached
-   the top, where the commit hold protects them.
+   the top, where the commit hold protects them. If frame F has no group, the
+   step ends instead when the partition's ``STATUS``, read after step 1, shows
+   bits 4 and 5 at 0.
 3. Write ``REF_STAGE0`` to ``REF_STAGE11`` and then ``REF_COMMIT`` with sensor s
    and parity 1 - p. If the pose is still in use the commit is held, and write
    and read frames to node 2 return retry until it is done.
 4. All of this must be done before the end-of-frame marker of frame F is
    offered on the point stream.
+
+A ``REF_COMMIT`` frame returns done before the copy is made, and a ring reset
+cancels a held commit (Narew-RIP Specification, section 2.4). After a ring
+reset, read the pose back from ``REF_POSE`` and commit it again if it differs.
 
 4.4  Ring access
 ~~~~~~~~~~~~~~~~

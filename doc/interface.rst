@@ -138,8 +138,11 @@ not specified.
 * the ingress expects a header next and the deferred-request register is full.
 
 A partition takes one beat per cycle while its groups hold at least the
-full-rate group size of points (Narew-RIP Specification, section 5), except
-while its image is read out.
+full-rate group size of points (Narew-RIP Specification, section 5) in firing
+order (Narew-RIP Specification, section 3.3), except from the FIFO read of an
+end-of-frame marker until FIFO reads resume, four cycles after word 2047 is
+accepted. Beats are accepted meanwhile until the FIFO is full. While FIFO reads
+wait, a partition accepts up to 132 beats, 128 of them in the FIFO.
 
 2.3  Pose requests
 ~~~~~~~~~~~~~~~~~~
@@ -746,8 +749,10 @@ below.
        while that register is full.
    * - Fetch while a read is in progress
      - Retry. The host repeats the fetch.
-   * - Any frame to a node that is busy or whose core is in reset
-     - Retry, with no effect. The host repeats the frame.
+   * - Any write or read frame to a node that is busy or whose core is in
+       reset
+     - Retry, with no effect. The host repeats the frame. A fetch is answered
+       as in section 9.2.
    * - Hardware sets a ``FLAGS`` bit in the cycle of a clearing write
      - The bit stays set.
    * - Ring read of a counter or ``STATUS`` while it changes

@@ -104,7 +104,8 @@ ring domain. No port therefore accepts a transfer while the logic behind it is
 in reset. Beats accepted up to edge 4 after assertion are lost with the rest of
 the pipeline. The first cycle after a reset is the one that ends at edge 4
 after release, and a transfer offered in it is accepted as soon as the port's
-ready is high.
+ready is high. ``kn_tready`` rises at edge 4 after release, so a knot beat
+offered in the first cycle is taken at edge 5.
 
 Flops behind a stage clock gate that hold control state (valid bits, counters,
 state) must see the reset. Their gate is therefore enabled while the domain is
@@ -127,8 +128,8 @@ A reset of the core domain alone has the following effects.
   is enabled.
 * Each point ingress discards beats up to the next header and counts them. The
   knot ingress restarts at beat 0 of a knot.
-* The ring keeps running. A frame for a node whose core domain is in reset
-  passes on with retry status. A bridge transfer cut by the reset takes effect
+* The ring keeps running. A write or read frame for a node whose core domain
+  is in reset passes on with retry status. A bridge transfer cut by the reset takes effect
   before the reset or not at all, and a read cut by it makes the next fetch
   return error.
 
@@ -279,7 +280,7 @@ order never stalls. The stall rate for random point order is given below.
 =====================================================  ================
 Figure                                                 Value
 =====================================================  ================
-Stall cycles per point, uniformly random cells         to be measured
+Stall cycles per point, uniformly random cells         0.054 (run s4)
 =====================================================  ================
 
 3.4  Readout
@@ -374,11 +375,12 @@ to ``ring_out``. Nodes are addressed by hop count, and the partitions need no
 identity input.
 
 Each node reaches its registers through a bridge with one holding register and
-a four-phase request and acknowledge over two-flop synchronizers. A frame for a
-node whose bridge is busy, or whose core domain is in reset, passes on with
-retry status, and the host repeats it. A bridge stays busy for about five
-``ring_clk`` cycles after it accepts a frame. Reads are split into a read that
-starts the access and a fetch that returns the data.
+a four-phase request and acknowledge over two-flop synchronizers. A write or
+read frame for a node whose bridge is busy, or whose core domain is in reset,
+passes on with retry status, and the host repeats it. At the functional clocks
+a bridge stays busy for seven ``ring_clk`` cycles after it starts an access, a
+read at its header and a write at its data beat. Reads are split into a read
+that starts the access and a fetch that returns the data.
 
 ----------------------
 5  Spline schedule
@@ -927,10 +929,13 @@ past the newest knot's time. With the segment n' placed in the window of the
 Narew-RIP Interface Specification, section 7.1, a request waits while
 n' - NEWEST >= 2, or n' - NEWEST = 1 with any of the K low bits of t set, and
 it sets the sticky flag ``KNOT_WAIT`` when it starts to wait. A request whose
-four knots are usable is therefore never held. A waiting request is passed over by the round-robin, and the other
-partitions are still served. All other requests follow the base rules, clamping
-included. A request up to one interval past the newest knot is therefore still
-clamped and evaluated.
+four knots are usable is therefore never held. A waiting request is passed over
+by the round-robin, and the other partitions are still served. All other
+requests follow the base rules, clamping included. A request up to one interval
+past the newest knot is therefore still clamped and evaluated. While fewer than
+four knots are stored a request waits under the base rule and does not set
+``KNOT_WAIT``. It sets the flag once four are stored, if it is then more than
+one interval past the newest knot.
 
 12.4  ECO c (partition, metal-only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
