@@ -438,14 +438,22 @@ def run(arguments):
         net = base.cells[target][1].get(pin)
         if net is None:
             raise EcoError(f"rewire {instance}/{pin}: no such pin")
-        loads = [(load_instance, load_pin) for kind, load_instance, load_pin in base.loads.get(net, [])
-                 if kind == "cell" and load_pin != "SI"]
-        for load_instance, load_pin in loads:
+        # A hold buffer between the register and the next scan input belongs
+        # to the chain, which keeps the register's output. Logic that reaches
+        # both a scan input and a functional pin cannot be split here.
+        loads = []
+        for kind, load_instance, load_pin in base.loads.get(net, []):
+            if kind != "cell" or load_pin == "SI":
+                continue
             reach = eco_cones.forward_reach(base, [base.cells[load_instance][1][p]
                                                    for p in patch.base_model.output_pins(load_instance)]) \
                 if base.kind(load_instance) == "logic" else set()
-            if any(pin_name == "SI" for kind, name, pin_name in reach):
+            scan = [name for kind, name, pin_name in reach if pin_name == "SI"]
+            if scan and len(scan) == len(reach):
+                continue
+            if scan:
                 raise EcoError(f"rewire {instance}/{pin}: load {load_instance} leads to a scan input")
+            loads.append((load_instance, load_pin))
         if not loads:
             raise EcoError(f"rewire {instance}/{pin}: no functional load")
         rewired.append((net, loads, expression))

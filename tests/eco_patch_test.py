@@ -77,7 +77,28 @@ class NetlistPatch(unittest.TestCase):
         self.assertIn(("{u_ring/read_data[3]$_DFF_P_}", "D"), roots)
         self.assertNotIn("SI", [pin for instance, pin in roots])
 
+    def test_hold_buffer_on_chain(self):
+        base = self.edit("base.v", "    .SE(scan_en),\n    .SI(pend0_n));",
+                         "    .SE(scan_en),\n    .SI(chain_hold));\n"
+                         " BUFx2_ASAP7_75t_L hold1 (.A(pend0_n),\n    .Y(chain_hold));")
+        base = base.replace(" wire rdata3_n;\n", " wire rdata3_n;\n wire chain_hold;\n")
+        result, edits = self.run_patch(base=base)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("rewired loads     4", result.stdout)
+        self.assertNotIn("eco_root {hold1}", edits)
+
     # ------------------------------------------------------------------ broken inputs
+    def test_buffer_to_chain_and_logic(self):
+        base = self.edit("base.v", "    .SE(scan_en),\n    .SI(pend0_n));",
+                         "    .SE(scan_en),\n    .SI(chain_hold));\n"
+                         " BUFx2_ASAP7_75t_L hold1 (.A(pend0_n),\n    .Y(chain_hold));")
+        base = base.replace(" wire rdata3_n;\n", " wire rdata3_n;\n wire chain_hold;\n")
+        base = base.replace("INVx1_ASAP7_75t_L \\u_arbiter/_12_  (.A(pend0_n),",
+                            "INVx1_ASAP7_75t_L \\u_arbiter/_12_  (.A(chain_hold),")
+        result, _ = self.run_patch(base=base)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("rewire u_arbiter/pend[0]/QN: load hold1 leads to a scan input", result.stderr)
+
     def test_rewire_missing(self):
         result, _ = self.run_patch(patch=self.edit("patch.txt", FIRST_REWIRE, ""))
         self.assertNotEqual(result.returncode, 0)
