@@ -24,7 +24,8 @@ Each run checks the ports against the reference model.
 Test               Content
 =================  ==============================================================
 ``workload``       all four streams from the same cycle, groups of the full-rate
-                   size, point rate and activity for power
+                   size, a knot in each round of groups, point rate and activity
+                   for power
 ``frames``         back-to-back frames, markers, short groups, reference-pose
                    changes from frame to frame, FIFO full during readout
 ``knots``          knot framing, gaps, old knots, span ends, clamping, wrap
@@ -36,6 +37,10 @@ Test               Content
                    mid-traffic and from a random state, access in the first
                    cycle after release, traffic before enable
 ``edges``          arithmetic limits: full angle range, range limit, saturation
+``knot_phases``    groups of 128 and 127 points back to back from four headers in
+                   one cycle, knots written around each issue of the spline unit
+``window``         requests at every distance from the newest knot at K = 24, and
+                   the ends of the segment window at K = 20 and 28
 =================  ==============================================================
 
 --------------------

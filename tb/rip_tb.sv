@@ -2130,8 +2130,10 @@ module rip_tb;
         landing = first_headers + (points + 1) * g + phases[g];
         wait_for_cycle(landing - 3);
         queue_knot(first_knot + 32'(g));
-        wait_for_cycle(landing);
-        if (kn_last_beat_cycle != landing)
+        for (int waited = 0; waited < 20 && (kn_queue.size() > 0 || kn_tvalid); waited++) @(negedge clk);
+        if (kn_queue.size() > 0 || kn_tvalid)
+          fail($sformatf("knot %0d was not taken", first_knot + 32'(g)));
+        else if (kn_last_beat_cycle != landing)
           fail($sformatf("knot %0d ended %0d cycles after the headers of its round, not %0d", first_knot + 32'(g),
                          kn_last_beat_cycle - landing + phases[g], phases[g]));
       end

@@ -45,10 +45,10 @@ index 75ee82a..d03c528 100644
    endfunction
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index e4161dd..f0d0635 100644
+index 92e0fa0..fb5cb77 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -2952,6 +2952,380 @@ module rip_tb;
+@@ -2954,6 +2954,380 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -429,7 +429,7 @@ index e4161dd..f0d0635 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3149,6 +3523,7 @@ module rip_tb;
+@@ -3151,6 +3525,7 @@ module rip_tb;
        "edges":      bench.test_edges();
        "knot_phases": bench.test_knot_phases();
        "window":     bench.test_window();

@@ -27,7 +27,7 @@ index d03c528..9e120d6 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index f0d0635..6e6c2fd 100644
+index fb5cb77..2fded08 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -159,7 +159,7 @@ index f0d0635..6e6c2fd 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3326,10 +3390,438 @@ module rip_tb;
+@@ -3328,10 +3392,438 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -598,7 +598,7 @@ index f0d0635..6e6c2fd 100644
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -3512,20 +4004,27 @@ module rip_tb;
+@@ -3514,20 +4006,27 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);

@@ -27,7 +27,7 @@ index e04d5ae..843d937 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index e74757c..b1030d4 100644
+index 984e684..6d12eab 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -159,7 +159,7 @@ index e74757c..b1030d4 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3458,10 +3522,491 @@ module rip_tb;
+@@ -3460,10 +3524,491 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -651,7 +651,7 @@ index e74757c..b1030d4 100644
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -3648,20 +4193,27 @@ module rip_tb;
+@@ -3650,20 +4195,27 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);

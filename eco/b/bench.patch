@@ -28,7 +28,7 @@ index 75ee82a..e1a901e 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index e4161dd..1234b37 100644
+index 92e0fa0..29512ac 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -160,7 +160,7 @@ index e4161dd..1234b37 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2952,10 +3016,303 @@ module rip_tb;
+@@ -2954,10 +3018,303 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -464,7 +464,7 @@ index e4161dd..1234b37 100644
      task automatic finish_run();
        $display("ring frames retried: %0d", ring_retries);
        $display("FIGURE cycles %0d", cycle);
-@@ -3138,19 +3495,25 @@ module rip_tb;
+@@ -3140,19 +3497,25 @@ module rip_tb;
  
      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
               ring_period_ns);
