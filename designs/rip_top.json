@@ -75,8 +75,7 @@
       "+test=ring +seed=1",
       "+test=resets +seed=1",
       "+test=edges +seed=1",
-      "+test=knot_phases +seed=1",
-      "+test=window +seed=1",
+      "+test=knot_phases,window +seed=1",
       "+test=ring +seed=2 +ring_period_ns=2.3",
       "+test=ring +seed=3 +ring_period_ns=0.7",
       "+test=ring +seed=4 +ring_period_ns=15.7"

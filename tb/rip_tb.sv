@@ -164,6 +164,7 @@ module rip_tb;
   // ----------------------------------------------------------------------------
 
   string       test_name = "workload";
+  string       test_names [$];
   real         period_ns = 0.938;
   real         ring_period_ns = 10.0;
   real         ring_phase_ns = 3.17;
@@ -2958,6 +2959,35 @@ module rip_tb;
     // Main
     // ------------------------------------------------------------------------
 
+    // A run may chain tests with commas between their names
+    function automatic void split_test_names();
+      int start = 0;
+      test_names.delete();
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Both resets at their minimum length before the next chained test, which
+    // starts with the bring-up, and the stimulus settings as at the start.
+    task automatic reset_between_tests();
+      flush_streams();
+      pt_go = 0;
+      kn_gap_pct = 0;
+      for (int s = 0; s < 4; s++) begin
+        pt_gap_pct[s] = 0;
+        im_ready_pct[s] = 100;
+        no_stall_check[s] = 0;
+        firing_index[s] = 0;
+      end
+      clear_statistics();
+      assert_core_reset();
+      assert_ring_reset();
+    endtask
+
     task automatic finish_run();
       $display("ring frames retried: %0d", ring_retries);
       $display("FIGURE cycles %0d", cycle);
@@ -3140,19 +3170,23 @@ module rip_tb;
 
     $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
              ring_period_ns);
-    case (test_name)
-      "workload":   bench.test_workload();
-      "frames":     bench.test_frames();
-      "knots":      bench.test_knots();
-      "banks":      bench.test_banks();
-      "contention": bench.test_contention();
-      "ring":       bench.test_ring();
-      "resets":     bench.test_resets();
-      "edges":      bench.test_edges();
-      "knot_phases": bench.test_knot_phases();
-      "window":     bench.test_window();
-      default:      bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench.split_test_names();
+    foreach (test_names[i]) begin
+      if (i > 0) bench.reset_between_tests();
+      case (test_names[i])
+        "workload":    bench.test_workload();
+        "frames":      bench.test_frames();
+        "knots":       bench.test_knots();
+        "banks":       bench.test_banks();
+        "contention":  bench.test_contention();
+        "ring":        bench.test_ring();
+        "resets":      bench.test_resets();
+        "edges":       bench.test_edges();
+        "knot_phases": bench.test_knot_phases();
+        "window":      bench.test_window();
+        default:       bench.fail($sformatf("unknown test %s", test_names[i]));
+      endcase
+    end
     bench.finish_run();
   end
 

@@ -13,16 +13,19 @@ index f86ff70..4b2a0f4 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index bba2f85..34e2883 100644
+index f0eaf7c..db41ff8 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -79,7 +79,8 @@
-       "+test=window +seed=1",
+@@ -75,10 +75,10 @@
+       "+test=ring +seed=1",
+       "+test=resets +seed=1",
+       "+test=edges +seed=1",
+-      "+test=knot_phases,window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
 +      "+test=ring +seed=4 +ring_period_ns=15.7",
-+      "+test=margin +seed=1"
++      "+test=margin,knot_phases,window +seed=1"
      ]
    },
    "spec": "doc/spec.rst",
@@ -45,10 +48,10 @@ index 75ee82a..d03c528 100644
    endfunction
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 92e0fa0..fb5cb77 100644
+index ce82010..571280f 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -2954,6 +2954,380 @@ module rip_tb;
+@@ -2955,6 +2955,380 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -429,11 +432,11 @@ index 92e0fa0..fb5cb77 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3151,6 +3525,7 @@ module rip_tb;
-       "edges":      bench.test_edges();
-       "knot_phases": bench.test_knot_phases();
-       "window":     bench.test_window();
-+      "margin":     bench.test_margin();
-       default:      bench.fail($sformatf("unknown test %s", test_name));
-     endcase
-     bench.finish_run();
+@@ -3184,6 +3558,7 @@ module rip_tb;
+         "edges":       bench.test_edges();
+         "knot_phases": bench.test_knot_phases();
+         "window":      bench.test_window();
++        "margin":      bench.test_margin();
+         default:       bench.fail($sformatf("unknown test %s", test_names[i]));
+       endcase
+     end

@@ -1,8 +1,8 @@
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index dab1908..984e684 100644
+index d0f5272..d64c6fe 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -3337,7 +3337,9 @@ module rip_tb;
+@@ -3338,7 +3338,9 @@ module rip_tb;
        end
      endtask
  
@@ -13,7 +13,7 @@ index dab1908..984e684 100644
      function automatic void find_tiny_points();
        logic [5:0]  row;
        logic [6:0]  col;
-@@ -3345,10 +3347,13 @@ module rip_tb;
+@@ -3346,10 +3348,13 @@ module rip_tb;
        tiny_beat.delete();
        tiny_cell.delete();
        tiny_code.delete();
@@ -31,7 +31,7 @@ index dab1908..984e684 100644
              if (model_point(aim_pose, beat, cfg_az_origin[0], cfg_el_origin[0], cfg_az_shift[0], cfg_el_shift[0],
                              row, col, rc) && row < 48) begin
                tiny_beat.push_back(beat);
-@@ -3378,9 +3383,11 @@ module rip_tb;
+@@ -3379,9 +3384,11 @@ module rip_tb;
      endfunction
  
      // Frame 3 puts an older-sweep point and then a live point into cells at

@@ -1,14 +1,17 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index bba2f85..1fb6441 100644
+index f0eaf7c..584259b 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
-@@ -79,7 +79,8 @@
-       "+test=window +seed=1",
+@@ -75,10 +75,10 @@
+       "+test=ring +seed=1",
+       "+test=resets +seed=1",
+       "+test=edges +seed=1",
+-      "+test=knot_phases,window +seed=1",
        "+test=ring +seed=2 +ring_period_ns=2.3",
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
 +      "+test=ring +seed=4 +ring_period_ns=15.7",
-+      "+test=knot_wait,commit_wait +seed=1"
++      "+test=knot_wait,commit_wait,knot_phases,window +seed=1"
      ]
    },
    "spec": "doc/spec.rst",
@@ -28,7 +31,7 @@ index 75ee82a..e1a901e 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 92e0fa0..29512ac 100644
+index ce82010..29512ac 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -39,15 +42,7 @@ index 92e0fa0..29512ac 100644
  
    // ----------------------------------------------------------------------------
    // Device under test
-@@ -164,6 +165,7 @@ module rip_tb;
-   // ----------------------------------------------------------------------------
- 
-   string       test_name = "workload";
-+  string       test_names [$];
-   real         period_ns = 0.938;
-   real         ring_period_ns = 10.0;
-   real         ring_phase_ns = 3.17;
-@@ -205,6 +207,9 @@ module rip_tb;
+@@ -206,6 +207,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
@@ -57,7 +52,7 @@ index 92e0fa0..29512ac 100644
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -442,6 +447,7 @@ module rip_tb;
+@@ -443,6 +447,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -65,7 +60,7 @@ index 92e0fa0..29512ac 100644
        end
      endfunction
  
-@@ -544,6 +550,14 @@ module rip_tb;
+@@ -545,6 +550,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -80,7 +75,7 @@ index 92e0fa0..29512ac 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -562,7 +576,11 @@ module rip_tb;
+@@ -563,7 +576,11 @@ module rip_tb;
            end else begin
              pose_t pose;
              bit    clamp_old;
@@ -93,7 +88,7 @@ index 92e0fa0..29512ac 100644
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1558,6 +1576,27 @@ module rip_tb;
+@@ -1559,6 +1576,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -121,7 +116,7 @@ index 92e0fa0..29512ac 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1593,6 +1632,7 @@ module rip_tb;
+@@ -1594,6 +1632,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -129,7 +124,7 @@ index 92e0fa0..29512ac 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1628,6 +1668,30 @@ module rip_tb;
+@@ -1629,6 +1668,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -160,7 +155,7 @@ index 92e0fa0..29512ac 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2954,10 +3018,303 @@ module rip_tb;
+@@ -2955,6 +3018,270 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -431,75 +426,12 @@ index 92e0fa0..29512ac 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
- 
-+    // A run may chain tests with commas between their names
-+    function automatic void split_test_names();
-+      int start = 0;
-+      test_names.delete();
-+      for (int i = 0; i <= test_name.len(); i++) begin
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          test_names.push_back(test_name.substr(start, i - 1));
-+          start = i + 1;
-+        end
-+      end
-+    endfunction
-+
-+    // Both resets at their minimum length before the next chained test, which
-+    // starts with the bring-up, and the stimulus settings as at the start.
-+    task automatic reset_between_tests();
-+      flush_streams();
-+      pt_go = 0;
-+      kn_gap_pct = 0;
-+      for (int s = 0; s < 4; s++) begin
-+        pt_gap_pct[s] = 0;
-+        im_ready_pct[s] = 100;
-+        no_stall_check[s] = 0;
-+        firing_index[s] = 0;
-+      end
-+      clear_statistics();
-+      assert_core_reset();
-+      assert_ring_reset();
-+    endtask
-+
-     task automatic finish_run();
-       $display("ring frames retried: %0d", ring_retries);
-       $display("FIGURE cycles %0d", cycle);
-@@ -3140,19 +3497,25 @@ module rip_tb;
- 
-     $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns,
-              ring_period_ns);
--    case (test_name)
--      "workload":   bench.test_workload();
--      "frames":     bench.test_frames();
--      "knots":      bench.test_knots();
--      "banks":      bench.test_banks();
--      "contention": bench.test_contention();
--      "ring":       bench.test_ring();
--      "resets":     bench.test_resets();
--      "edges":      bench.test_edges();
--      "knot_phases": bench.test_knot_phases();
--      "window":     bench.test_window();
--      default:      bench.fail($sformatf("unknown test %s", test_name));
--    endcase
-+    bench.split_test_names();
-+    foreach (test_names[i]) begin
-+      if (i > 0) bench.reset_between_tests();
-+      case (test_names[i])
-+        "workload":    bench.test_workload();
-+        "frames":      bench.test_frames();
-+        "knots":       bench.test_knots();
-+        "banks":       bench.test_banks();
-+        "contention":  bench.test_contention();
-+        "ring":        bench.test_ring();
-+        "resets":      bench.test_resets();
-+        "edges":       bench.test_edges();
-+        "knot_phases": bench.test_knot_phases();
-+        "window":      bench.test_window();
+@@ -3184,6 +3511,8 @@ module rip_tb;
+         "edges":       bench.test_edges();
+         "knot_phases": bench.test_knot_phases();
+         "window":      bench.test_window();
 +        "knot_wait":   bench.test_knot_wait();
 +        "commit_wait": bench.test_commit_wait();
-+        default:       bench.fail($sformatf("unknown test %s", test_names[i]));
-+      endcase
-+    end
-     bench.finish_run();
-   end
- 
+         default:       bench.fail($sformatf("unknown test %s", test_names[i]));
+       endcase
+     end

@@ -41,10 +41,10 @@ index 75ee82a..e406afe 100644
    // Image
    // ----------------------------------------------------------------------------
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 92e0fa0..edff5af 100644
+index ce82010..1703351 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -173,6 +173,7 @@ module rip_tb;
+@@ -174,6 +174,7 @@ module rip_tb;
    int          error_limit = ERROR_LIMIT;
    longint      cycle = 0;
    longint      ring_cycle = 0;
@@ -52,7 +52,7 @@ index 92e0fa0..edff5af 100644
  
    // ----------------------------------------------------------------------------
    // Reset windows
-@@ -2871,6 +2872,129 @@ module rip_tb;
+@@ -2872,6 +2873,129 @@ module rip_tb;
        end
      endtask
  
@@ -182,7 +182,7 @@ index 92e0fa0..edff5af 100644
      task automatic test_edges();
        pose_t       saturating;
        logic [15:0] tie_u [32];
-@@ -2878,6 +3002,7 @@ module rip_tb;
+@@ -2879,6 +3003,7 @@ module rip_tb;
  
        // full sphere under an identity pose
        for (int s = 0; s < 4; s++) configure_partition(s, 16'h0000, 16'h8000, 9, 10);
@@ -190,7 +190,7 @@ index 92e0fa0..edff5af 100644
        for (int s = 0; s < 4; s++) begin
          edge_points();
          queue_group(s, stamp(10, 0.5), 1'b1);
-@@ -3100,6 +3225,10 @@ module rip_tb;
+@@ -3130,6 +3255,10 @@ module rip_tb;
      void'($value$plusargs("error_limit=%d", error_limit));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
