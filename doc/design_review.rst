@@ -326,3 +326,48 @@ is covered as listed.
        testbench in which the knot wait and the partition's rules meet.
      - ``rip_top-eco_ab``, ``rip_top-eco_abc``, ``wait_margin`` (``make
        bench-eco-ab``, ``make bench-eco-abc``), records tsab1 and tsabc1
+
+-----------------------------------
+6  Pose-request path after layout
+-----------------------------------
+
+The two cases below were found in the top's pose-request path after the
+design had been laid out and signed off. Both were mended in the RTL of the
+top and of ECO b's patch, and the top was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 38 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - K = 24 with a full store (knots B to B + 299): a request three
+       segments below NEWEST is clamped to OLDEST + 1 with ``CLAMP_OLD``, and
+       in the ECO-b top a request 129 to 252 segments below NEWEST waits for up
+       to 127 more knots. The arbiter compared the (32 - K)-bit segment with
+       the span ends as signed (32 - K)-bit differences, which wrap once more
+       than 2\ :sup:`31 - K` + 2 knots are usable. At K = 28 with
+       ``KNOT_BASE`` = 112 a request at segment 116 read slots 3 to 6, the low
+       bits of the 4-bit segment.
+     - Serious
+     - The segment is placed in a window of 2\ :sup:`32 - K` segments tied to
+       NEWEST (Narew-RIP Interface Specification, section 7.1), which holds
+       every usable segment for K up to 24. The span check, ECO b's wait and
+       the slot address all use the placed segment.
+     - ``window`` at K = 20, 24 and 28, base and every ECO list
+   * - P2
+     - Four streams of 128-point groups from one cycle, with a knot accepted
+       in cycles 68 to 70: the knot is written in the cycle before the fourth
+       request's issue slot, the issue slips by one spline interval, and
+       ``pt3_tready`` is low in cycles 133 to 139. The arbiter held every
+       issue in the cycle after a knot write, and the spline unit offers a
+       slot only once an interval while requests are in flight.
+     - Minor
+     - Each pending request is also checked against the span that the knot
+       in the holding register gives once written, and the issue cycle
+       takes that result after a write (Narew-RIP Specification, section 5).
+     - ``knot_phases``, and ``workload`` with a knot in each round of groups
