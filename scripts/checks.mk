@@ -106,7 +106,7 @@ endif
 
 check-flat-timing: $(FLAT_NETLISTS) $(FLAT_DEFS) $(FLAT_SDC) scripts/extraction_source.py
 	@mkdir -p $(FLAT_DIR)
-	python3 scripts/extraction_source.py --corners $$(echo $(FLAT_CORNERS) | tr " " ,) $(FLAT_EXTRACTIONS)
+	python3 scripts/extraction_source.py --corners $$(echo $(FLAT_CORNERS) | tr " " ,) $(TOP_SIGNOFF_VARS) $(FLAT_EXTRACTIONS)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \

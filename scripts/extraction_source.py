@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # extraction_source.py   Sign-off extraction against the DEF it times
 # ------------------------------------------------------------------------------
-"""Usage: extraction_source.py [--root DIR] [--corners SS,FF] CONFIG=TARGET...
+"""Usage: extraction_source.py [--root DIR] [--corners SS,FF] [-D NAME=VALUE] CONFIG=TARGET...
 
 CONFIG is a sign-off configuration and TARGET the make target that runs it.
 The extraction of its run must exist for every corner, and the run's report
@@ -25,13 +25,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check(root, config, target, corners):
+def check(root, config, target, corners, defines):
     with open(os.path.join(root, config), "rb") as handle:
         settings = tomllib.load(handle)
     name = settings.get("name", os.path.splitext(os.path.basename(config))[0])
     def_path = settings.get("files", {}).get("def")
     if not def_path:
         return f"{config}: no [files] def"
+
+    # The sign-off command lists its inputs with [vars] and -D values filled in
+    variables = dict(settings.get("vars", {}))
+    variables.update(defines)
+    for variable, value in sorted(variables.items(), key=lambda item: -len(item[0])):
+        def_path = def_path.replace(f"${variable}", str(value))
+    if "$" in def_path:
+        return f"{config}: [files] def {def_path} names an unknown variable"
     run_dir = os.path.join("build", "signoff", name)
 
     for corner in corners:
@@ -66,8 +74,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
     parser.add_argument("--corners", default="SS,FF")
+    parser.add_argument("-D", dest="defines", action="append", default=[], metavar="NAME=VALUE",
+                        help="a value of the configuration's [vars], as the sign-off command takes it")
     parser.add_argument("pairs", nargs="+", metavar="CONFIG=TARGET")
     args = parser.parse_args()
+
+    defines = {}
+    for define in args.defines:
+        variable, separator, value = define.partition("=")
+        if not separator or not variable:
+            print(f"extraction_source: FAIL -D {define}: expected NAME=VALUE")
+            return 1
+        defines[variable] = value
 
     failures = 0
     for pair in args.pairs:
@@ -77,7 +95,7 @@ def main():
             failures += 1
             continue
         try:
-            problem = check(args.root, config, target, args.corners.split(","))
+            problem = check(args.root, config, target, args.corners.split(","), defines)
         except (OSError, tomllib.TOMLDecodeError) as error:
             problem = f"{config}: {error}"
         if problem:

@@ -43,8 +43,8 @@ class ExtractionSource(unittest.TestCase):
         report = {"verdict": "PASS", "inputs": {"build/blk/blk_final.def": def_digest}}
         self.write("build/signoff/blk-eco_x/report.json", json.dumps(report))
 
-    def run_check(self):
-        result = subprocess.run([sys.executable, SCRIPT, "--root", self.root, "signoff/blk.toml=signoff-blk"],
+    def run_check(self, *options):
+        result = subprocess.run([sys.executable, SCRIPT, "--root", self.root, *options, "signoff/blk.toml=signoff-blk"],
                                 capture_output=True, text=True)
         return result.returncode, result.stdout
 
@@ -82,6 +82,27 @@ class ExtractionSource(unittest.TestCase):
         status, output = self.run_check()
         self.assertEqual(status, 1)
         self.assertIn("lists no build/blk/blk_final.def", output)
+
+    def test_def_through_vars_passes(self):
+        self.write("signoff/blk.toml", CONFIG.replace('def = "build/blk/', 'def = "$blk_build/')
+                   + '[vars]\nblk_build = "build/blk"\n')
+        status, output = self.run_check()
+        self.assertEqual(status, 0, output)
+        self.assertIn("made from build/blk/blk_final.def", output)
+
+    def test_def_through_define_fails_on_other_folder(self):
+        self.write("signoff/blk.toml", CONFIG.replace('def = "build/blk/', 'def = "$blk_build/')
+                   + '[vars]\nblk_build = "build/blk"\n')
+        self.write("build/blk_other/blk_final.def", "DESIGN blk ;\nEND DESIGN\n")
+        status, output = self.run_check("-D", "blk_build=build/blk_other")
+        self.assertEqual(status, 1)
+        self.assertIn("lists no build/blk_other/blk_final.def", output)
+
+    def test_unknown_variable_fails(self):
+        self.write("signoff/blk.toml", CONFIG.replace('def = "build/blk/', 'def = "$blk_build/'))
+        status, output = self.run_check()
+        self.assertEqual(status, 1)
+        self.assertIn("names an unknown variable", output)
 
     def test_unreadable_report_fails(self):
         self.write("build/signoff/blk-eco_x/report.json", "{")
