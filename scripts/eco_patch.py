@@ -19,6 +19,11 @@ from eco_cones import EcoError, plain_name
 OPERATORS = {"!": "~", "*": "&", "+": "|", "^": "^", "(": "(", ")": ")"}
 FIXED = {"TIEHI": {"H": "1"}, "TIELO": {"L": "0"}}
 
+# Sources of a net up to which the random patterns are checked for every
+# combination. 4,096 patterns leave one of 256 out with odds of about 1e-5,
+# and a net then has its logic copied rather than a base net read.
+COVER_SOURCES = 8
+
 
 def compile_function(text, cell):
     """A Liberty function as a Python function of its input pins."""
@@ -210,6 +215,7 @@ class Patch:
         self.new_values = self.new_model.run(self.sources, width)
         self.base_values = self.base_model.run(self.sources, width)
         self.lookup = eco_cones.Cones(new, base)
+        self.coverage = {}
 
     # Base nets by value, as reuse candidates for nets of the new netlist
     def index(self, excluded):
@@ -225,9 +231,22 @@ class Patch:
             nets.sort(key=lambda net: (len(self.base.loads.get(net, [])), net))
         return table
 
-    def balanced(self, value):
-        ones = bin(value).count("1")
-        return self.width // 64 <= ones <= self.width - self.width // 64
+    def covered(self, keys):
+        """True when the patterns hold every combination of the sources."""
+        if keys in self.coverage:
+            return self.coverage[keys]
+        result = len(keys) <= COVER_SOURCES
+        if result:
+            values = [self.sources[key] for key in sorted(keys)]
+            for combination in range(1 << len(values)):
+                hits = self.mask
+                for index, value in enumerate(values):
+                    hits &= value if combination >> index & 1 else value ^ self.mask
+                if not hits:
+                    result = False
+                    break
+        self.coverage[keys] = result
+        return result
 
     def support(self, netlist, net, memo):
         """Source keys that a net depends on, through logic."""
@@ -273,13 +292,19 @@ class Patch:
                 continue
             if net in leaves or self.new.driver.get(net, ("", ""))[1] in cells:
                 continue
+            # A base net is read in place of a new one only where equal values
+            # prove equal functions: its sources are among the new net's, and
+            # the patterns hold every combination of those. Equal values on
+            # random patterns alone once took a rarely true compare for
+            # another net of the same sources.
             value = self.new_values[net]
             reuse = None
-            for candidate in table.get(value, []):
-                if self.balanced(value) or \
-                        self.support(self.new, net, new_memo) == self.support(self.base, candidate, base_memo):
-                    reuse = candidate
-                    break
+            support = self.support(self.new, net, new_memo)
+            if self.covered(support):
+                for candidate in table.get(value, []):
+                    if self.support(self.base, candidate, base_memo) <= support:
+                        reuse = candidate
+                        break
             source = self.new.driver.get(net)
             if source is None:
                 raise EcoError(f"net {net} of the new netlist has no driver")
