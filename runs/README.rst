@@ -75,6 +75,11 @@ sa2     rip_part    ECO a, sign-off, PASS             +27.5      0          +3.9
 tsab1   rip_top     ECO-b top, ECO a, rec., PASS      +33.1      0          +6.7       n/a       0       n/a          2388718
 tsabc1  rip_top     ECO-b top, ECO a+c, rec., PASS    +33.1      0          +6.8       n/a       0       n/a          2388718
 r2-1    all         release part 2, clean, PASS       +27.5[18]  0          +3.95[18]  n/a       0       n/a          97a09f7
+t7      rip_top     mended RTL, routed, GDS           +22.3      0          n/a        1         0       5,536        016dcb6
+ts5     rip_top     whole sign-off, FAIL [19]         +15.6      0          +1.9       n/a       0       5,536        016dcb6
+eb9a    rip_top     ECO b on t7, wrong reuse [20]     n/a        n/a        n/a        n/a       0       n/a          783e32f
+eb9     rip_top     ECO b on t7, proven reuse         -260.8     n/a        n/a        n/a       n/a     n/a          f8886f7
+m6      most        make signoff, record [21]         +15.6      0          +1.87      n/a       0       n/a          ba6262b
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -102,6 +107,12 @@ read +31.5 to +33.1 ps and +6.4 to +6.8 ps. Not the release run: the ECO-c
 half of ``make signoff`` only (``make_signoff_m5c.rst``, section 4).
 [18] The ECO-a partition; the tops read +31.9 and +33.1 ps, +6.3 and +6.7 ps.
 Part 2 of the release run of release 1.2 (``release_runs.rst``, section 3.1).
+[19] Failed only ``levels`` (no partition run in that build) and ``record``
+(figures moved by the change). [20] The sign-off command's RTL and netlist
+comparisons failed on four registers (``rip_top_t7.rst``). [21] The list
+stopped after the ECO-c top, and the ECO-a-and-c runs and the checks of the
+ECO-c family ran after it; the ECO-b family was left out
+(``make_signoff_m6.rst``).
 
 2  Records
 ==========
@@ -129,6 +140,8 @@ Part 2 of the release run of release 1.2 (``release_runs.rst``, section 3.1).
 * ``make_signoff_m5c.rst``: every ECO-c combination and the builds it needs, from a clean checkout of e137be9 with the release bars, all PASS; why the whole release run was not made.
 * ``eco_abc.rst``: the ECO-b top with the ECO-a partitions (tsab1) and with the ECO-a-and-c partitions (tsabc1), their testbench and its broken copies, flat, clock and IR checks.
 * ``release_runs.rst``: where a sign-off run's time goes, and the release run of release 1.2 in four parts.
+* ``rip_top_t7.rst``: the top laid out again with the mended pose-request path (t7, ts5), and ECO b on it (eb9a, eb9).
+* ``make_signoff_m6.rst``: the record run of the list on the new top, and what it left out.
 
 3  Release 1.0
 ==============

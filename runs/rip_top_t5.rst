@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs t5, ts3, t6 and ts4: chains in the RTL, a shorter clock, the grid
-=====================================================================
+======================================================================
 
 Layout t5 (commits 5f974f1 and 4e1c3f6) changed the top in four ways, each at
 the cause that the sign-off reports of run ts2 and the own checks named.
@@ -73,18 +73,18 @@ Clock tree
 breaks the latency of ``clk`` down by segment. The late arrivals at SS on
 layout t6 are listed below, in ps from the ``clk`` pin.
 
-===============================  ========  ========
-Segment                          From      To
-===============================  ========  ========
-Pin to the first trunk buffer    0.0       4.9
-Trunk to the spine root          4.9       316.7
-Spine and tap to ``u_part0``     316.7     553.6
-Spine and tap to ``u_part2``     316.7     530.5
-Partition tree, mean register    530.5     748.6 to 770.9
-Centre head buffer               316.7     348.4
-Centre tree, mean register       348.4     752.4
+===============================  ===============  ===============
+Segment                          From             To
+===============================  ===============  ===============
+Pin to the first trunk buffer    0.0              4.9
+Trunk to the spine root          4.9              316.7
+Spine and tap to ``u_part0``     316.7            553.6
+Spine and tap to ``u_part2``     316.7            530.5
+Partition tree, mean register    530.5            748.6 to 770.9
+Centre head buffer               316.7            348.4
+Centre tree, mean register       348.4            752.4
 Knot SRAM clock pins             634.6 to 636.4
-===============================  ========  ========
+===============================  ===============  ===============
 
 The trunk is common to every register. Below the spine root about 430 ps of
 every path is uncommon between a partition and the centre, and 5 % of OCV on

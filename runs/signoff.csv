@@ -1,5 +1,5 @@
 name,figure,value
-rip_part,bench_cycles,8285
+rip_part,bench_cycles,8157
 rip_part,bench_point_rate,1
 rip_part,bench_pose_latency,51
 rip_part,bench_stall_rate,0.054
@@ -11,12 +11,12 @@ rip_part,exceptions,6
 rip_part,hold_slack_ns,0.003954
 rip_part,max_delays_ns,10.938
 rip_part,period_ns,0.938
-rip_part,power_mw,50.7406
+rip_part,power_mw,50.7639
 rip_part,setup_slack_ns,0.027546
 rip_part,synth_cells,28305
 rip_part,timed_endpoints,22756
 rip_part,wire_length_um,226380
-rip_part-eco_a,bench_cycles,8285
+rip_part-eco_a,bench_cycles,8157
 rip_part-eco_a,bench_point_rate,1
 rip_part-eco_a,bench_pose_latency,51
 rip_part-eco_a,bench_stall_rate,0.054
@@ -28,12 +28,12 @@ rip_part-eco_a,exceptions,6
 rip_part-eco_a,hold_slack_ns,0.003954
 rip_part-eco_a,max_delays_ns,10.938
 rip_part-eco_a,period_ns,0.938
-rip_part-eco_a,power_mw,50.7475
+rip_part-eco_a,power_mw,50.7709
 rip_part-eco_a,setup_slack_ns,0.027546
 rip_part-eco_a,synth_cells,29433
 rip_part-eco_a,timed_endpoints,22756
 rip_part-eco_a,wire_length_um,228001
-rip_part-eco_ac,bench_cycles,8285
+rip_part-eco_ac,bench_cycles,8157
 rip_part-eco_ac,bench_point_rate,1
 rip_part-eco_ac,bench_pose_latency,51
 rip_part-eco_ac,bench_stall_rate,0.054
@@ -45,12 +45,12 @@ rip_part-eco_ac,exceptions,6
 rip_part-eco_ac,hold_slack_ns,0.003954
 rip_part-eco_ac,max_delays_ns,10.938
 rip_part-eco_ac,period_ns,0.938
-rip_part-eco_ac,power_mw,50.7495
+rip_part-eco_ac,power_mw,50.773
 rip_part-eco_ac,setup_slack_ns,0.027546
 rip_part-eco_ac,synth_cells,28372
 rip_part-eco_ac,timed_endpoints,22756
 rip_part-eco_ac,wire_length_um,228883
-rip_part-eco_c,bench_cycles,8285
+rip_part-eco_c,bench_cycles,8157
 rip_part-eco_c,bench_point_rate,1
 rip_part-eco_c,bench_pose_latency,51
 rip_part-eco_c,bench_stall_rate,0.054
@@ -62,45 +62,45 @@ rip_part-eco_c,exceptions,6
 rip_part-eco_c,hold_slack_ns,0.003954
 rip_part-eco_c,max_delays_ns,10.938
 rip_part-eco_c,period_ns,0.938
-rip_part-eco_c,power_mw,50.7426
+rip_part-eco_c,power_mw,50.7659
 rip_part-eco_c,setup_slack_ns,0.027546
 rip_part-eco_c,synth_cells,28150
 rip_part-eco_c,timed_endpoints,22756
 rip_part-eco_c,wire_length_um,227192
-rip_top,bench_cycles,8285
+rip_top,bench_cycles,8157
 rip_top,bench_point_rate,1
 rip_top,bench_pose_latency,51
 rip_top,bench_stall_rate,0.054
-rip_top,cell_area_um2,5487.55
+rip_top,cell_area_um2,5535.84
 rip_top,core_area_um2,132597
 rip_top,die_area_um2,135000
-rip_top,excepted_endpoints,1364
+rip_top,excepted_endpoints,1492
 rip_top,exceptions,11
-rip_top,hold_slack_ns,0.006568
+rip_top,hold_slack_ns,0.001869
 rip_top,max_delays_ns,10.938
 rip_top,period_ns,0.938
-rip_top,power_mw,225.155
-rip_top,setup_slack_ns,0.03151
-rip_top,synth_cells,24762
-rip_top,timed_endpoints,27540
-rip_top,wire_length_um,490011
-rip_top-eco_a,bench_cycles,8285
+rip_top,power_mw,225.222
+rip_top,setup_slack_ns,0.015612
+rip_top,synth_cells,25477
+rip_top,timed_endpoints,27348
+rip_top,wire_length_um,493998
+rip_top-eco_a,bench_cycles,8157
 rip_top-eco_a,bench_point_rate,1
 rip_top-eco_a,bench_pose_latency,51
 rip_top-eco_a,bench_stall_rate,0.054
-rip_top-eco_a,cell_area_um2,5487.55
+rip_top-eco_a,cell_area_um2,5535.84
 rip_top-eco_a,core_area_um2,132597
 rip_top-eco_a,die_area_um2,135000
-rip_top-eco_a,excepted_endpoints,1364
+rip_top-eco_a,excepted_endpoints,1492
 rip_top-eco_a,exceptions,11
-rip_top-eco_a,hold_slack_ns,0.006308
+rip_top-eco_a,hold_slack_ns,0.001869
 rip_top-eco_a,max_delays_ns,10.938
 rip_top-eco_a,period_ns,0.938
-rip_top-eco_a,power_mw,225.183
-rip_top-eco_a,setup_slack_ns,0.031919
-rip_top-eco_a,synth_cells,24762
-rip_top-eco_a,timed_endpoints,27540
-rip_top-eco_a,wire_length_um,490011
+rip_top-eco_a,power_mw,225.25
+rip_top-eco_a,setup_slack_ns,0.015612
+rip_top-eco_a,synth_cells,25477
+rip_top-eco_a,timed_endpoints,27348
+rip_top-eco_a,wire_length_um,493998
 rip_top-eco_ab,bench_cycles,8285
 rip_top-eco_ab,bench_point_rate,1
 rip_top-eco_ab,bench_pose_latency,51
@@ -135,23 +135,23 @@ rip_top-eco_abc,setup_slack_ns,0.033085
 rip_top-eco_abc,synth_cells,25200
 rip_top-eco_abc,timed_endpoints,27596
 rip_top-eco_abc,wire_length_um,543275
-rip_top-eco_ac,bench_cycles,8285
+rip_top-eco_ac,bench_cycles,8157
 rip_top-eco_ac,bench_point_rate,1
 rip_top-eco_ac,bench_pose_latency,51
 rip_top-eco_ac,bench_stall_rate,0.054
-rip_top-eco_ac,cell_area_um2,5487.55
+rip_top-eco_ac,cell_area_um2,5535.84
 rip_top-eco_ac,core_area_um2,132597
 rip_top-eco_ac,die_area_um2,135000
-rip_top-eco_ac,excepted_endpoints,1364
+rip_top-eco_ac,excepted_endpoints,1492
 rip_top-eco_ac,exceptions,11
-rip_top-eco_ac,hold_slack_ns,0.006415
+rip_top-eco_ac,hold_slack_ns,0.001869
 rip_top-eco_ac,max_delays_ns,10.938
 rip_top-eco_ac,period_ns,0.938
-rip_top-eco_ac,power_mw,225.191
-rip_top-eco_ac,setup_slack_ns,0.031639
-rip_top-eco_ac,synth_cells,24762
-rip_top-eco_ac,timed_endpoints,27540
-rip_top-eco_ac,wire_length_um,490011
+rip_top-eco_ac,power_mw,225.258
+rip_top-eco_ac,setup_slack_ns,0.015612
+rip_top-eco_ac,synth_cells,25477
+rip_top-eco_ac,timed_endpoints,27348
+rip_top-eco_ac,wire_length_um,493998
 rip_top-eco_b,bench_cycles,8285
 rip_top-eco_b,bench_point_rate,1
 rip_top-eco_b,bench_pose_latency,51
@@ -186,20 +186,20 @@ rip_top-eco_bc,setup_slack_ns,0.033085
 rip_top-eco_bc,synth_cells,25200
 rip_top-eco_bc,timed_endpoints,27596
 rip_top-eco_bc,wire_length_um,543275
-rip_top-eco_c,bench_cycles,8285
+rip_top-eco_c,bench_cycles,8157
 rip_top-eco_c,bench_point_rate,1
 rip_top-eco_c,bench_pose_latency,51
 rip_top-eco_c,bench_stall_rate,0.054
-rip_top-eco_c,cell_area_um2,5487.55
+rip_top-eco_c,cell_area_um2,5535.84
 rip_top-eco_c,core_area_um2,132597
 rip_top-eco_c,die_area_um2,135000
-rip_top-eco_c,excepted_endpoints,1364
+rip_top-eco_c,excepted_endpoints,1492
 rip_top-eco_c,exceptions,11
-rip_top-eco_c,hold_slack_ns,0.006413
+rip_top-eco_c,hold_slack_ns,0.001869
 rip_top-eco_c,max_delays_ns,10.938
 rip_top-eco_c,period_ns,0.938
-rip_top-eco_c,power_mw,225.163
-rip_top-eco_c,setup_slack_ns,0.031521
-rip_top-eco_c,synth_cells,24762
-rip_top-eco_c,timed_endpoints,27540
-rip_top-eco_c,wire_length_um,490011
+rip_top-eco_c,power_mw,225.23
+rip_top-eco_c,setup_slack_ns,0.015612
+rip_top-eco_c,synth_cells,25477
+rip_top-eco_c,timed_endpoints,27348
+rip_top-eco_c,wire_length_um,493998
