@@ -100,20 +100,32 @@ south   209 to 272    ``im3_tdata[63]`` to ``im3_tdata[0]``           M5     801
 3  Clocks
 -------------
 
-Both clocks enter on the west edge and are asynchronous to each other. They are
-listed below with their insertion delay from the pin to the registers.
+Both clocks enter on the west edge and are asynchronous to each other. They
+are listed below.
 
-==============  ==============  ===========  ======================================  =====================
-Clock           Functional      Scan shift   Source                                  Insertion delay
-==============  ==============  ===========  ======================================  =====================
-``clk``         1,066 MHz       100 MHz      the LPDDR5X-8533 command clock, which   828.1 ps (run ts2)
+==============  ==============  ===========  ======================================
+Clock           Functional      Scan shift   Source
+==============  ==============  ===========  ======================================
+``clk``         1,066 MHz       100 MHz      the LPDDR5X-8533 command clock, which
                                              also clocks the point sources
-``ring_clk``    100 MHz         100 MHz      any source                              to be measured
-==============  ==============  ===========  ======================================  =====================
+``ring_clk``    100 MHz         100 MHz      any source
+==============  ==============  ===========  ======================================
 
-The delay of ``clk`` is the clock latency that sign-off run ts2 reported for
-the routed top. In scan shift ``scan_en`` is high, and it must be low in
-functional operation. Both clocks must run during either reset.
+The insertion delay of each clock, from the pin to the top's registers, is
+given below for the base top's layout t7 as the mean clock arrival that the
+sign-off command's clock check reported in run m6. Registers inside the
+partitions are not counted. The tops with ECO-a and ECO-c partitions use the
+same layout and read the same. The ECO-b top has no sign-off run on t7 yet.
+
+==============  ==============  ==============
+Clock           SS              FF
+==============  ==============  ==============
+``clk``         716.2 ps        434.9 ps
+``ring_clk``    510.8 ps        328.3 ps
+==============  ==============  ==============
+
+In scan shift ``scan_en`` is high, and it must be low in functional operation.
+Both clocks must run during either reset.
 
 ------------------------------------------
 4  Reset and configuration
@@ -391,6 +403,9 @@ The block relies on the user for the following rules.
   of the next frame.
 * Do not write the top ``CTRL``, ``KNOT_BASE_LO`` or ``KNOT_BASE_HI`` while
   knots are being sent or pose requests are pending. K must be 1 to 31.
+* For K of 25 and more, send no request older than 2\ :sup:`32 - K` - 3
+  segments below the newest knot. Its timestamp then names a newer segment of
+  the window (Narew-RIP Interface Specification, section 7.1).
 * Do not commit a reference pose to the parity in use. The commit is held until
   the pose is free, and write and read frames to node 2 get retry meanwhile.
 * Do not send a header inside a group, and do not send point beats without a

@@ -4,8 +4,9 @@ Release 1.2: the release run in four parts
 
 The release run of release 1.2 is ``make signoff SIGNOFF_FLAGS=--release``
 over every level, revision and combination, 49 targets in all. On the build
-machine (15 cores, 47 GB) it takes about nine hours alone, so it is made as
-four parts, ``make release-run-1`` to ``make release-run-4``. Each part runs
+machine of runs m4 to r2-1 (15 cores, 47 GB) it took about nine hours alone,
+and on that of run m6, of the same size, each sign-off run took about half as
+long (``make_signoff_m6.rst``). It is made as four parts, ``make release-run-1`` to ``make release-run-4``. Each part runs
 from a clean checkout of the release commit with an empty build folder and
 nothing else on the machine, applies the release bars and builds everything
 it needs. Each part first writes the routed partition's views
@@ -109,8 +110,11 @@ more than one part must come out with the same SHA-256 in each.
 3  Results
 ==========
 
-The table below gives the state of each part on the release candidate,
-commit 97a09f7. Parts 1, 3 and 4 have not been run yet.
+The table below gives the state of each part on commit 97a09f7, the release
+candidate until commit 016dcb6 changed the top's RTL (Narew-RIP Design Review,
+section 6). Every part must therefore run again on a new candidate, and none
+has run on one yet. Part 2's run on 97a09f7 is kept below as the record of
+how a part runs.
 
 =======================  ===========  ===============  ==========================
 Part                     Commit       Verdict          Time
