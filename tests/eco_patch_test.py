@@ -87,6 +87,43 @@ class NetlistPatch(unittest.TestCase):
         self.assertIn("rewired loads     4", result.stdout)
         self.assertNotIn("eco_root {hold1}", edits)
 
+    def test_rare_net_is_copied(self):
+        # Both netlists drive flag from the AND of twenty inputs, and in the
+        # new one stop[0] also needs twenty inputs with the last inverted. Both
+        # ANDs are 0 on every random pattern, so only the proof of equal
+        # functions keeps the patch from reading flag's gate for the new one.
+        ports = ("    scan_out,\n    w,\n    flag);", " input [19:0] w;\n output flag;\n")
+        chain = ""
+        for chunk in range(4):
+            bits = "".join(f"    .{pin}(w[{5 * chunk + index}]),\n" for index, pin in enumerate("ABCDE"))
+            chain += f" AND5x1_ASAP7_75t_L wide_{chunk} (\n{bits}    .Y(chunk_{chunk}));\n"
+        chain += (" AND4x1_ASAP7_75t_L wide_all (.A(chunk_0),\n    .B(chunk_1),\n    .C(chunk_2),\n"
+                  "    .D(chunk_3),\n    .Y(flag));\n")
+        wires = " wire chunk_0;\n wire chunk_1;\n wire chunk_2;\n wire chunk_3;\n"
+
+        def widen(text):
+            text = text.replace("    scan_out);", ports[0], 1).replace(" output scan_out;\n", " output scan_out;\n" + ports[1], 1)
+            text = text.replace(" wire pend0_d;\n", " wire pend0_d;\n" + wires, 1)
+            return text.replace("endmodule", chain + "endmodule", 1)
+
+        base = widen(read("base.v"))
+        new = widen(read("new.v"))
+        new = new.replace(" wire pend0_d;\n", " wire pend0_d;\n wire w19_n;\n wire odd_chunk;\n wire odd_all;\n", 1)
+        new = new.replace("    .B(late),\n    .Y(stop0_d));", "    .B(late),\n    .Y(stop0_plain));", 1)
+        new = new.replace(" wire pend0_d;\n", " wire pend0_d;\n wire stop0_plain;\n", 1)
+        new = new.replace("endmodule",
+                          " INVx1_ASAP7_75t_L odd_inv (.A(w[19]),\n    .Y(w19_n));\n"
+                          " AND5x1_ASAP7_75t_L odd_last (.A(w[15]),\n    .B(w[16]),\n    .C(w[17]),\n"
+                          "    .D(w[18]),\n    .E(w19_n),\n    .Y(odd_chunk));\n"
+                          " AND4x1_ASAP7_75t_L odd_wide (.A(chunk_0),\n    .B(chunk_1),\n    .C(chunk_2),\n"
+                          "    .D(odd_chunk),\n    .Y(odd_all));\n"
+                          " AND2x2_ASAP7_75t_L odd_stop (.A(stop0_plain),\n    .B(odd_all),\n    .Y(stop0_d));\n"
+                          "endmodule", 1)
+        result, edits = self.run_patch(new=new, base=base)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertRegex(edits, r"eco_cell eco_t_\d+ AND4x1_ASAP7_75t_L ")
+        self.assertNotIn("[eco_leaf {wide_all} Y]", edits)
+
     # ------------------------------------------------------------------ broken inputs
     def test_buffer_to_chain_and_logic(self):
         base = self.edit("base.v", "    .SE(scan_en),\n    .SI(pend0_n));",
