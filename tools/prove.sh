@@ -5,7 +5,7 @@
 set -euo pipefail
 
 usage="usage: prove.sh --top T --netlist V --work DIR --hints DIR [--lib L]... [--clock C]...
-       [--drop-port P]... [--blackbox M]... [--threads N] [--wall-s S] [--rss-gb G] -- SOURCE..."
+       [--drop-port P]... [--blackbox M]... [--threads N] [--wall-s S] [--rss-gb G] [--no-scan] -- SOURCE..."
 
 libraries=()
 clocks=()
@@ -14,6 +14,7 @@ blackboxes=()
 threads=4
 wall_s=900
 rss_gb=24
+scan=1
 while (($#)); do
     case $1 in
         --top)       top=$2; shift 2 ;;
@@ -27,6 +28,7 @@ while (($#)); do
         --threads)   threads=$2; shift 2 ;;
         --wall-s)    wall_s=$2; shift 2 ;;
         --rss-gb)    rss_gb=$2; shift 2 ;;
+        --no-scan)   scan=0; shift ;;
         --)          shift; break ;;
         *)           echo "$usage" >&2; exit 2 ;;
     esac
@@ -111,6 +113,11 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@WALL_S@|$wall_s|" \
     -e "s|@RSS_GB@|$rss_gb|" \
     "$(dirname "$0")/prove_job.yaml" > "$work/job.yaml"
+# A piece of logic proved alone has no scan_en to hold.
+if ((scan == 0)); then
+    sed -i '/^constants: {scan_en: 0}$/d' "$work/job.yaml"
+    grep -q '^constants:' "$work/job.yaml" && { echo "prove.sh: the scan constant is still in the job" >&2; exit 2; }
+fi
 
 # ------------------------------------------------------------------ proof
 # Only exit 0 is a pass. A real difference can also end as 2, no answer.

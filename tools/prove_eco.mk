@@ -54,3 +54,21 @@ prove-eco-ac: $(ECO_ac_NETLIST_FINAL) $(ECO_ac_NETLIST)
 	$(PROVE_LEVEL) --top rip_part --netlist $(ECO_ac_NETLIST_FINAL) \
 	    --work $(ECO_AC_PROVE) --hints $(ECO_AC_PROVE_HINTS) \
 	    $(addprefix --clock ,$(PART_CLOCKS)) --drop-port scan_out -- $(ECO_AC_PROVE_RTL)
+
+# ------------------------------------------------------------------ ECO b: wait identity
+# ECO b forms its wait from the span check's compare and three equal compares
+# (eco/b/wait_identity/new.sv) instead of a compare of its own against the
+# wait limit (old.sv). The synthesized new form must be equal to the old one
+# for every input, with no clock and no scan.
+ECO_B_WAIT       = $(ECO_B_BUILD)/wait_identity
+ECO_B_WAIT_NEW   ?= eco/b/wait_identity/new.sv
+ECO_B_WAIT_OLD   ?= eco/b/wait_identity/old.sv
+
+.PHONY: prove-eco-b-wait
+
+prove-eco-b-wait: $(ECO_B_WAIT_NEW) $(ECO_B_WAIT_OLD) eco/b/wait_identity/far.sdc tools/synth.tcl
+	rm -rf $(ECO_B_WAIT)
+	mkdir -p $(ECO_B_WAIT)/synth
+	$(SYNTHESIZE) far $(ECO_B_WAIT)/synth eco/b/wait_identity/far.sdc $(ECO_THREADS) $(ECO_B_WAIT_NEW) > $(ECO_B_WAIT)/synth.log 2>&1
+	$(PROVE_LEVEL) --top far --netlist $(ECO_B_WAIT)/synth/far.v --work $(ECO_B_WAIT)/prove \
+	    --hints $(ECO_B_WAIT)/synth/stages --no-scan -- $(ECO_B_WAIT_OLD)

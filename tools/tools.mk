@@ -25,6 +25,10 @@ SIMULATE = poppy sim --top
 # PROVE JOB_FILE, run in the job's own folder
 PROVE = eqcheck --config
 
+# PROVE_CONES DIR: prove the paired outputs of DIR/in/golden.v and
+# DIR/in/candidate.v equal, or name those that differ in DIR/failing.txt
+PROVE_CONES = tools/prove_cones.sh
+
 # SIMULATE_ACTIVITY FILE SCOPE: SIMULATE that also writes the switching
 # activity of SCOPE to FILE (SAIF)
 SIMULATE_ACTIVITY = poppy sim --activity $(1) --activity-scope $(2) --top
