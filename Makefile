@@ -295,7 +295,7 @@ lint:
 # with a count of passed and failed targets.
 CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
              check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x \
-             ci-spline ci-release-runs ci-extraction-source
+             ci-spline ci-release-runs ci-extraction-source ci-eco-patch prove-eco-b-wait
 
 .PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
 
@@ -340,6 +340,10 @@ ci-release-runs:
 
 ci-extraction-source:
 	python3 tests/extraction_source_test.py
+
+# The ECO patch's unit cases, which run the equivalence checker on small cone
+# pairs (about 15 s).
+ci-eco-patch: test-eco-patch
 
 ci-reset-x:
 	status=0; \

@@ -299,10 +299,18 @@ $(ECO_B_FLAT): $(ECO_B_NETLIST) flow/eco_flatten.tcl
 
 patch-eco-b: $(ECO_B_EDITS)
 
-$(ECO_B_EDITS): $(ECO_B_FLAT) $(CHECK_TOP_NETLIST) $(ECO_B_PATCH) scripts/eco_patch.py scripts/eco_cones.py
+# A net of the copy with more sources than the random patterns cover reads a
+# base net only where the equivalence checker proves the two equal
+# (PROVE_CONES); the proofs' inputs and logs stay in patch/proofs. The
+# patch runs 16,384 random patterns: at 4,096 the change of the status read
+# bit went unseen once, since its read decodes an address that few patterns
+# hit, and the patch then stops on a declared change that it cannot see.
+$(ECO_B_EDITS): $(ECO_B_FLAT) $(CHECK_TOP_NETLIST) $(ECO_B_PATCH) scripts/eco_patch.py scripts/eco_cones.py $(PROVE_CONES)
 	@mkdir -p $(@D)
+	rm -rf $(@D)/proofs
 	python3 scripts/eco_patch.py --new $(ECO_B_FLAT) --base $(CHECK_TOP_NETLIST) --patch $(ECO_B_PATCH) \
 	    $(addprefix --lef ,$(ECO_LEFS) $(PART_BUILD)/rip_part.lef) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --prove $(PROVE_CONES) --prove-dir $(@D)/proofs --width 16384 \
 	    --prefix eco_b --tcl $@ --summary $(@D)/patch.txt
 
 # ------------------------------------------------------------------ ECO b: layout
@@ -411,7 +419,7 @@ $(ECO_B_NETLIST_FINAL): $(ECO_B_RESULTS)/6_final.gds tools/prove_netlist.tcl
 # ------------------------------------------------------------------ ECO b: sign-off
 ECO_B_FROZEN = signoff/rip_top_eco_b.frozen.toml
 ECO_B_KEEP   = ports,clock_tree,placement,pins,pin_order,outline
-ECO_B_REASON = ECO b rewires the round robin's request terms and the status read bit and adds its 14 registers on existing clock leaves; the base cells that the patch frees and the new registers are listed here
+ECO_B_REASON = ECO b rewires the round robin's request terms and the status read bit and adds its 18 registers on existing clock leaves; the base cells that the patch frees and the new registers are listed here
 
 frozen-eco-b: $(ECO_B_RESULTS)/6_1_fill.odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(ECO_B_TOP_WORK)/reports/asap7/rip_top/eco_b/eco_changes.txt \

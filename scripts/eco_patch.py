@@ -6,8 +6,11 @@
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
+import shlex
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -23,6 +26,10 @@ FIXED = {"TIEHI": {"H": "1"}, "TIELO": {"L": "0"}}
 # combination. 4,096 patterns leave one of 256 out with odds of about 1e-5,
 # and a net then has its logic copied rather than a base net read.
 COVER_SOURCES = 8
+
+# Base nets of a net's value that are put to the proof, at most, where the
+# net has more sources than the patterns cover.
+PROOF_CANDIDATES = 2
 
 
 def compile_function(text, cell):
@@ -164,6 +171,7 @@ def read_patch(path):
     clocks = []
     kept = []
     changes = []
+    shared = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.split("#", 1)[0].strip()
@@ -179,17 +187,20 @@ def read_patch(path):
                 kept.append(words[1])
             elif words[0] == "change" and len(words) == 3:
                 changes.append((words[1], words[2]))
+            elif words[0] == "share" and len(words) == 3:
+                shared.append((words[1], words[2]))
             else:
                 raise EcoError(f"{path}:{number}: cannot read {line!r}")
     if not rewires:
         raise EcoError(f"{path}: no rewire line")
-    return rewires, clocks, kept, changes
+    return rewires, clocks, kept, changes, shared
 
 
 def evaluate(expression, sources, width):
     """Value of an expression of register names with ~ & | ^ and parentheses."""
     mask = (1 << width) - 1
     code = []
+    values = {}
     for token in re.findall(r"[\w/\[\].$]+|[~&|^()]", expression):
         if token in "~&|^()":
             code.append(token)
@@ -197,13 +208,14 @@ def evaluate(expression, sources, width):
         key = ("register", token)
         if key not in sources:
             raise EcoError(f"expression {expression!r}: no register {token}")
-        code.append(str(sources[key]))
-    return eval(" ".join(code)) & mask
+        values[f"v{len(values)}"] = sources[key]
+        code.append(f"v{len(values) - 1}")
+    return eval(" ".join(code), {"__builtins__": {}}, values) & mask
 
 
 # ------------------------------------------------------------------ patch
 class Patch:
-    def __init__(self, new, base, functions, width, seed):
+    def __init__(self, new, base, functions, width, seed, prover=None):
         self.new = new
         self.base = base
         self.width = width
@@ -216,6 +228,11 @@ class Patch:
         self.base_values = self.base_model.run(self.sources, width)
         self.lookup = eco_cones.Cones(new, base)
         self.coverage = {}
+        # prover: None, or (command, liberty paths, work folder)
+        self.prover = prover
+        self.decided = {}
+        self.proven = {}
+        self.proof_runs = 0
 
     # Base nets by value, as reuse candidates for nets of the new netlist
     def index(self, excluded):
@@ -275,9 +292,147 @@ class Patch:
             return ("port", instance, "")
         return ("cell", instance, pin)
 
+    # -------------------------------------------------------------- proof
+    def prove_reuse(self, roots, table, new_registers, leaves):
+        """Proves base nets equal to the nets of the roots' cones that have
+        more sources than the patterns cover. Each such net whose value a base
+        net of no other sources carries is a candidate; the checker takes all
+        of them in one run, and a pair is reused only after a run in which
+        every pair it held was proven."""
+        if self.prover is None:
+            return
+        new_memo = {}
+        base_memo = {}
+        pairs = []
+        pending = list(roots)
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen or net in ("1'b0", "1'b1") or net in leaves:
+                continue
+            seen.add(net)
+            source = self.new.driver.get(net)
+            if source is None or source[0] != "cell":
+                continue
+            instance = source[1]
+            if instance in new_registers or self.new.kind(instance) != "logic":
+                continue
+            value = self.new_values[net]
+            support = self.support(self.new, net, new_memo)
+            if net not in self.proven and value not in (0, self.mask) and not self.covered(support):
+                found = [candidate for candidate in table.get(value, [])
+                         if self.support(self.base, candidate, base_memo) <= support]
+                for candidate in found[:PROOF_CANDIDATES]:
+                    if (net, candidate) not in self.decided:
+                        pairs.append((net, candidate))
+            master, pins = self.new.cells[instance]
+            lef = self.new.masters[master]["pins"]
+            pending.extend(input_net for input_pin, input_net in pins.items() if lef.get(input_pin) != "OUTPUT")
+        while pairs:
+            failing = self.run_prover(pairs)
+            for index, pair in enumerate(pairs):
+                if index in failing:
+                    self.decided[pair] = False
+                elif not failing:
+                    self.decided[pair] = True
+                    self.proven.setdefault(pair[0], pair[1])
+            pairs = [pair for index, pair in enumerate(pairs) if index not in failing] if failing else []
+
+    def cone_text(self, netlist, model, nets, key_names, inputs):
+        """Body of a module whose output y<k> is the k-th net's logic, with
+        registers, macros, clock gates and ports as inputs named by
+        key_names, which both sides share."""
+        names = {}
+
+        def name(net):
+            if net in ("1'b0", "1'b1"):
+                return net
+            if net not in names:
+                names[net] = f"n{len(names)}"
+            return names[net]
+
+        lines = []
+        done_nets = set()
+        done_cells = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in done_nets or net in ("1'b0", "1'b1"):
+                continue
+            done_nets.add(net)
+            driver = netlist.driver.get(net)
+            if driver is None:
+                key, inverted = ("undriven", netlist.path, net), False
+            elif driver[0] == "port":
+                key, inverted = ("port", driver[1]), False
+            elif netlist.kind(driver[1]) != "logic":
+                key, inverted = model.source_key(driver[1], driver[2])
+            else:
+                key = None
+            if key is not None:
+                source = key_names.setdefault(key, f"s{len(key_names)}")
+                inputs.add(source)
+                lines.append(f"  assign {name(net)} = {'~' if inverted else ''}{source};")
+                continue
+            instance = driver[1]
+            if instance in done_cells:
+                continue
+            done_cells.add(instance)
+            master, pins = netlist.cells[instance]
+            lef = netlist.masters[master]["pins"]
+            connections = ", ".join(f".{pin}({name(pin_net)})" for pin, pin_net in sorted(pins.items()))
+            lines.append(f"  {master} c{len(done_cells)} ({connections});")
+            pending.extend(pin_net for pin, pin_net in pins.items() if lef.get(pin) != "OUTPUT")
+        lines += [f"  assign y{index} = {name(net)};" for index, net in enumerate(nets)]
+        wires = [f"  wire {wire};" for wire in sorted(names.values())]
+        return wires + lines
+
+    def run_prover(self, pairs):
+        """Indices of the pairs that the checker found different; empty when
+        it proved them all."""
+        command, liberty, work = self.prover
+        self.proof_runs += 1
+        folder = os.path.join(work, f"run_{self.proof_runs}")
+        os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+        key_names = {}
+        inputs = set()
+        golden = self.cone_text(self.base, self.base_model, [base for new, base in pairs], key_names, inputs)
+        candidate = self.cone_text(self.new, self.new_model, [new for new, base in pairs], key_names, inputs)
+        ports = sorted(inputs, key=lambda name: int(name[1:])) + [f"y{index}" for index in range(len(pairs))]
+        header = [f"module cones ({', '.join(ports)});"]
+        header += [f"  input {name};" for name in sorted(inputs, key=lambda name: int(name[1:]))]
+        header += [f"  output y{index};" for index in range(len(pairs))]
+        for file_name, body in (("golden.v", golden), ("candidate.v", candidate)):
+            with open(os.path.join(folder, "in", file_name), "w") as handle:
+                handle.write("\n".join(header + body + ["endmodule", ""]))
+        with open(os.path.join(folder, "in", "liberty.txt"), "w") as handle:
+            handle.write("".join(f"{os.path.abspath(path)}\n" for path in liberty))
+        with open(os.path.join(folder, "pairs.txt"), "w") as handle:
+            handle.write("".join(f"y{index} {new} {base}\n" for index, (new, base) in enumerate(pairs)))
+        result = subprocess.run(shlex.split(command) + [folder], capture_output=True, text=True)
+        if result.returncode == 0:
+            print(f"eco_patch: proof {self.proof_runs}: {len(pairs)} pairs equal", file=sys.stderr)
+            return set()
+        failing_path = os.path.join(folder, "failing.txt")
+        if result.returncode != 1 or not os.path.exists(failing_path):
+            raise EcoError(f"proof of {len(pairs)} cone pairs in {folder} gave no answer "
+                           f"(exit {result.returncode}): {result.stderr.strip()[-400:]}")
+        failing = set()
+        with open(failing_path) as handle:
+            for line in handle:
+                match = re.fullmatch(r"y(\d+)", line.strip())
+                if not match or int(match.group(1)) >= len(pairs):
+                    raise EcoError(f"{failing_path}: cannot read {line.strip()!r}")
+                failing.add(int(match.group(1)))
+        if not failing:
+            raise EcoError(f"{failing_path}: the checker found a difference and named no pair")
+        print(f"eco_patch: proof {self.proof_runs}: {len(failing)} of {len(pairs)} pairs differ", file=sys.stderr)
+        return failing
+
     def copy(self, roots, table, new_registers, cells, leaves, constants):
         """Copies the cones of the new netlist's nets in roots, reading a base
         net wherever one has the same value and support."""
+        self.prove_reuse(roots, table, new_registers, leaves)
         new_memo = {}
         base_memo = {}
         pending = list(roots)
@@ -305,6 +460,9 @@ class Patch:
                     if self.support(self.base, candidate, base_memo) <= support:
                         reuse = candidate
                         break
+            elif self.proven.get(net) in table.get(value, []):
+                # Too many sources for the patterns: the checker proved it.
+                reuse = self.proven[net]
             source = self.new.driver.get(net)
             if source is None:
                 raise EcoError(f"net {net} of the new netlist has no driver")
@@ -438,12 +596,17 @@ def run(arguments):
     base = eco_cones.Netlist(arguments.base, masters)
     for name in new.cells:
         new.kind(name)
-    rewires, clocks, kept, changes = read_patch(arguments.patch)
+    rewires, clocks, kept, changes, shared = read_patch(arguments.patch)
 
     base_plain = {plain_name(name) for name in base.registers()}
     new_registers = {name for name in new.registers() if plain_name(name) not in base_plain}
 
-    patch = Patch(new, base, functions, arguments.width, arguments.seed)
+    prover = None
+    if arguments.prove:
+        if not arguments.prove_dir:
+            raise EcoError("--prove needs --prove-dir")
+        prover = (arguments.prove, arguments.liberty, os.path.abspath(arguments.prove_dir))
+    patch = Patch(new, base, functions, arguments.width, arguments.seed, prover)
     base_by_plain = patch.lookup.base_by_plain
 
     def base_instance(name):
@@ -530,6 +693,28 @@ def run(arguments):
             if inverted:
                 net = add_cell("INVx1_ASAP7_75t_R", {"A": net}, "Y")
             return net
+        # A conjunction that no net carries is built from its terms, each of
+        # which a net carries, with AND gates of up to four inputs.
+        terms = [term.strip() for term in expression.split("&")]
+        if len(terms) > 1 and all(re.fullmatch(r"~?[\w/\[\].$]+", term) for term in terms):
+            nets = [operand(term) for term in terms]
+            values = [evaluate(term, patch.sources, patch.width) for term in terms]
+            while len(nets) > 1:
+                group, nets = nets[:4], nets[4:]
+                group_values, values = values[:4], values[4:]
+                master = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}.get(len(group))
+                if master is None:
+                    nets.append(group[0])
+                    values.append(group_values[0])
+                    continue
+                output = add_cell(master, dict(zip("ABCD", group)), "Y")
+                result = patch.mask
+                for item in group_values:
+                    result &= item
+                patch.new_values[output] = result
+                nets.append(output)
+                values.append(result)
+            return nets[0]
         raise EcoError(f"no net carries {expression} or its inverse")
 
     rewire_values = []
@@ -600,6 +785,23 @@ def run(arguments):
         raise EcoError(f"endpoints changed beyond the patch file: {', '.join(extra_changes[:10]) or 'none'} "
                        f"({len(extra_changes)}); declared but unchanged: {', '.join(missing) or 'none'}")
 
+    # A new register that the patch file shares with a base register reads
+    # that register's D net. The final check and the proof of the layout
+    # against the RTL judge the claim that both take the same function.
+    for name, model in shared:
+        flops = [flop for flop in new_registers if plain_name(flop) == name]
+        if len(flops) != 1:
+            raise EcoError(f"share {name}: not a new register")
+        target = base_instance(model)
+        if base.kind(target) != "flop":
+            raise EcoError(f"share {name} {model}: {target} is not a flip-flop of the database")
+        new_net = new.cells[flops[0]][1].get("D")
+        if new_net is None or "D" not in base.cells[target][1]:
+            raise EcoError(f"share {name} {model}: no D pin")
+        if patch.new_values[new_net] != patch.base_values.get(base.cells[target][1]["D"]):
+            raise EcoError(f"share {name} {model}: the D inputs differ on the patterns")
+        leaves[new_net] = ("cell", target, "D")
+
     register_roots = [root for root in roots if root[1] in new_registers]
     roots.extend(differing)
     # The stand-ins for the rewire gates are no nets of the database.
@@ -646,6 +848,10 @@ def run(arguments):
         f"endpoints changed {len(differing)}",
         f"copied cells      {len(cells)}",
         f"base nets read    {sum(1 for leaf in leaves.values() if leaf[0] != 'new')}",
+        f"shared D inputs   {len(shared)}",
+        f"proven reuse      {sum(1 for net, leaf in leaves.items() if net in patch.proven and leaf[0] != 'new')}"
+        f" ({sum(1 for decided in patch.decided.values() if decided)} pairs proven,"
+        f" {sum(1 for decided in patch.decided.values() if not decided)} refuted, {patch.proof_runs} checker runs)",
         f"constants         {len(constants)}",
         f"check             {arguments.check_width} new patterns, {mismatches} endpoints differ",
     ]
@@ -668,6 +874,9 @@ def main():
     parser.add_argument("--width", type=int, default=4096, help="random patterns a run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-width", type=int, default=8192, help="fresh random patterns of the final check")
+    parser.add_argument("--prove", help="command that proves the cone pairs in the folder that follows it equal "
+                                        "(exit 0), or names the differing outputs in failing.txt (exit 1)")
+    parser.add_argument("--prove-dir", help="folder for the proofs' inputs and logs")
     arguments = parser.parse_args()
     try:
         summary = run(arguments)

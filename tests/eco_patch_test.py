@@ -12,6 +12,7 @@ import unittest
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASE = os.path.join(HERE, "cases", "eco_patch")
 SCRIPT = os.path.join(HERE, "..", "scripts", "eco_patch.py")
+PROVER = os.path.join(HERE, "..", "tools", "prove_cones.sh")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R")]
 LIBERTY = [os.path.join(PLATFORM, "lib", "NLDM", f"asap7sc7p5t_{group}_{vt}_TT_nldm_{stamp}")
@@ -33,7 +34,7 @@ class NetlistPatch(unittest.TestCase):
         self.assertIn(old, text)
         return text.replace(old, new)
 
-    def run_patch(self, new=None, base=None, patch=None):
+    def run_patch(self, new=None, base=None, patch=None, prove=None):
         with tempfile.TemporaryDirectory(prefix="eco_patch_") as folder:
             paths = {}
             for name, text in (("new.v", new), ("base.v", base), ("patch.txt", patch)):
@@ -45,6 +46,8 @@ class NetlistPatch(unittest.TestCase):
                        "--patch", paths["patch.txt"], "--prefix", "eco_t", "--tcl", tcl]
             command += [word for path in LEFS for word in ("--lef", path)]
             command += [word for path in LIBERTY for word in ("--liberty", path)]
+            if prove is not None:
+                command += ["--prove", prove, "--prove-dir", os.path.join(folder, "proofs")]
             result = subprocess.run(command, capture_output=True, text=True)
             edits = ""
             if os.path.exists(tcl):
@@ -124,6 +127,106 @@ class NetlistPatch(unittest.TestCase):
         self.assertRegex(edits, r"eco_cell eco_t_\d+ AND4x1_ASAP7_75t_L ")
         self.assertNotIn("[eco_leaf {wide_all} Y]", edits)
 
+    # ------------------------------------------------------------------ proven reuse
+    def parity_case(self, rare=False):
+        """Both netlists drive flag from a twelve-input XOR tree, and the new
+        one also ANDs stop[0] with the same parity from a chain of its own.
+        Twelve sources are more than the patterns cover, so the base tree is
+        read only if the checker proves the two equal. With rare, the base's
+        flag also takes the AND of w[19:0], and the new chain the AND of
+        w[19:0] with w[19] inverted: both ANDs are 0 on every random pattern,
+        so the two differ only where the checker looks."""
+        width = 20 if rare else 12
+        ports = ("    scan_out,\n    w,\n    flag);", f" input [{width - 1}:0] w;\n output flag;\n")
+        tree = ""
+        wires = ""
+        for index in range(6):
+            tree += (f" XOR2xp5_ASAP7_75t_L pair_{index} (.A(w[{2 * index}]),\n    .B(w[{2 * index + 1}]),\n"
+                     f"    .Y(pair_{index}_y));\n")
+            wires += f" wire pair_{index}_y;\n"
+        for index, (a, b) in enumerate(((0, 1), (2, 3), (4, 5))):
+            tree += (f" XOR2xp5_ASAP7_75t_L quad_{index} (.A(pair_{a}_y),\n    .B(pair_{b}_y),\n"
+                     f"    .Y(quad_{index}_y));\n")
+            wires += f" wire quad_{index}_y;\n"
+        tree += " XOR2xp5_ASAP7_75t_L half (.A(quad_0_y),\n    .B(quad_1_y),\n    .Y(half_y));\n"
+        wires += " wire half_y;\n"
+
+        def and_tree(prefix, last):
+            text = ""
+            for chunk in range(4):
+                bits = "".join(f"    .{pin}({last if 5 * chunk + index == 19 else f'w[{5 * chunk + index}]'}),\n"
+                               for index, pin in enumerate("ABCDE"))
+                text += f" AND5x1_ASAP7_75t_L {prefix}_{chunk} (\n{bits}    .Y({prefix}_{chunk}_y));\n"
+            text += (f" AND4x1_ASAP7_75t_L {prefix}_all (.A({prefix}_0_y),\n    .B({prefix}_1_y),\n"
+                     f"    .C({prefix}_2_y),\n    .D({prefix}_3_y),\n    .Y({prefix}_y));\n")
+            return text, "".join(f" wire {prefix}_{chunk}_y;\n" for chunk in range(4)) + f" wire {prefix}_y;\n"
+
+        if rare:
+            text, names = and_tree("rare", "w[19]")
+            tree += text
+            wires += names + " wire parity_y;\n"
+            tree += " XOR2xp5_ASAP7_75t_L parity (.A(half_y),\n    .B(quad_2_y),\n    .Y(parity_y));\n"
+            tree += " XOR2xp5_ASAP7_75t_L parity_rare (.A(parity_y),\n    .B(rare_y),\n    .Y(flag));\n"
+        else:
+            tree += " XOR2xp5_ASAP7_75t_L parity (.A(half_y),\n    .B(quad_2_y),\n    .Y(flag));\n"
+
+        def widen(text):
+            text = text.replace("    scan_out);", ports[0], 1).replace(" output scan_out;\n", " output scan_out;\n" + ports[1], 1)
+            text = text.replace(" wire pend0_d;\n", " wire pend0_d;\n" + wires, 1)
+            return text.replace("endmodule", tree + "endmodule", 1)
+
+        base = widen(read("base.v"))
+        new = widen(read("new.v"))
+        chain = ""
+        names = "".join(f" wire chain_{index}_y;\n" for index in range(11))
+        previous = "w[11]"
+        for index in range(10, -1, -1):
+            chain += (f" XOR2xp5_ASAP7_75t_L chain_{index} (.A({previous}),\n    .B(w[{index}]),\n"
+                      f"    .Y(chain_{index}_y));\n")
+            previous = f"chain_{index}_y"
+        if rare:
+            text, odd_names = and_tree("odd", "w19_n")
+            chain += " INVx1_ASAP7_75t_L odd_inv (.A(w[19]),\n    .Y(w19_n));\n" + text
+            chain += (" XOR2xp5_ASAP7_75t_L chain_rare (.A(chain_0_y),\n    .B(odd_y),\n    .Y(chain_rare_y));\n")
+            names += odd_names + " wire w19_n;\n wire chain_rare_y;\n"
+            previous = "chain_rare_y"
+        chain += f" AND2x2_ASAP7_75t_L odd_stop (.A(stop0_plain),\n    .B({previous}),\n    .Y(stop0_d));\n"
+        new = new.replace(" wire pend0_d;\n", " wire pend0_d;\n wire stop0_plain;\n" + names, 1)
+        new = new.replace("    .B(late),\n    .Y(stop0_d));", "    .B(late),\n    .Y(stop0_plain));", 1)
+        new = new.replace("endmodule", chain + "endmodule", 1)
+        return new, base
+
+    def test_wide_net_copied_without_proof(self):
+        new, base = self.parity_case()
+        result, edits = self.run_patch(new=new, base=base)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn("[eco_leaf {parity} Y]", edits)
+        self.assertIn("XOR2xp5_ASAP7_75t_L", edits)
+
+    def test_wide_net_proven_and_read(self):
+        new, base = self.parity_case()
+        result, edits = self.run_patch(new=new, base=base, prove=PROVER)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("[eco_leaf {parity} Y]", edits)
+        self.assertNotIn("XOR2xp5_ASAP7_75t_L", edits)
+        self.assertRegex(result.stdout, r"proven reuse      1 \(\d+ pairs proven, \d+ refuted, \d+ checker runs\)")
+
+    def test_wide_net_refuted(self):
+        # The new chain's value equals the base's flag on every pattern, but
+        # the checker refutes the pair, so the chain is copied.
+        new, base = self.parity_case(rare=True)
+        result, edits = self.run_patch(new=new, base=base, prove=PROVER)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn("[eco_leaf {parity_rare} Y]", edits)
+        self.assertIn("AND5x1_ASAP7_75t_L", edits)
+        self.assertRegex(result.stdout, r"proven reuse      \d+ \(\d+ pairs proven, [1-9]\d* refuted")
+
+    def test_prover_without_answer(self):
+        new, base = self.parity_case()
+        result, _ = self.run_patch(new=new, base=base, prove="false")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("gave no answer (exit 1)", result.stderr)
+
     # ------------------------------------------------------------------ broken inputs
     def test_buffer_to_chain_and_logic(self):
         base = self.edit("base.v", "    .SE(scan_en),\n    .SI(pend0_n));",
@@ -160,6 +263,19 @@ class NetlistPatch(unittest.TestCase):
         result, _ = self.run_patch(patch=patch)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("clock lines name registers that are not new: u_arbiter/last", result.stderr)
+
+    def test_share_with_other_input(self):
+        # stop[0] takes another input than pend[0], so it may not read pend[0]'s.
+        patch = read("patch.txt") + "share u_arbiter/stop[0] u_arbiter/pend[0]\n"
+        result, _ = self.run_patch(patch=patch)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("share u_arbiter/stop[0] u_arbiter/pend[0]: the D inputs differ on the patterns", result.stderr)
+
+    def test_share_of_old_register(self):
+        patch = read("patch.txt") + "share u_arbiter/last u_arbiter/pend[0]\n"
+        result, _ = self.run_patch(patch=patch)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("share u_arbiter/last: not a new register", result.stderr)
 
     def test_cell_without_function(self):
         base = self.edit("base.v",
