@@ -11,8 +11,13 @@ module rip_eco_b_logic (
 
     input  logic [3:0][31:0]        input_time,
     input  logic [4:0]              knot_shift,
-    input  logic [3:0][31:0]        offset,
+    input  logic [3:0][31:0]        pend_seg,
+    input  logic [31:0]             window_base,
+    input  logic [31:0]             window_mask,
     input  logic signed [32:0]      window_back,
+    input  logic [31:0]             newest,
+    input  logic [3:0]              past_now,
+    input  logic [3:0]              past_next,
     input  logic                    knot_write,
     input  logic [3:0]              pend_ready,
     input  logic                    span_ready,
@@ -26,32 +31,52 @@ module rip_eco_b_logic (
 );
 
     // Wait check
-    logic [3:0]         fraction;
-    logic [3:0]         far_ahead;
-    logic signed [32:0] wait_limit;
+    logic [3:0] fraction;
+    logic [3:0] far_ahead;
+    logic [3:0] wait_past;
+    logic [3:0] wait_clear;
 
-    assign wait_limit = window_back + 33'sd2;
+    // The limits back - 1 to back + 2 as segments, NEWEST - 1 to NEWEST + 2,
+    // and whether each lies inside the window
+    logic [3:0][31:0] limit_segment;
+    logic [3:0]       limit_inside;
+
+    for (genvar limit = 0; limit < 4; limit++) begin : g_limit
+        assign limit_segment[limit] = newest + 32'(limit) - 32'd1;
+        assign limit_inside[limit]  = (limit >= 2) | !window_back[32];
+    end
 
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_wait
-        logic signed [32:0] offset_signed;
-        logic               far_now;
-        logic               far_next;
+        logic [3:0] at_limit;
+        logic       at_zero;
+        logic       wrap;
+        logic       eq_low;
+        logic       eq_mid;
+        logic       eq_high;
 
         always_ff @(posedge pend_clk[sensor]) begin
             fraction[sensor] <= |(input_time[sensor] & ~(32'hFFFF_FFFF << knot_shift));
         end
 
-        assign offset_signed = $signed({1'b0, offset[sensor]});
-        assign far_now       = (offset_signed >= wait_limit)
-                             | ((offset_signed == wait_limit - 33'sd1) & fraction[sensor]);
-        assign far_next      = (offset[sensor] == 32'd0)
-                             | (offset_signed >= wait_limit + 33'sd1)
-                             | ((offset_signed == wait_limit) & fraction[sensor]);
+        for (genvar limit = 0; limit < 4; limit++) begin : g_equal
+            assign at_limit[limit] = limit_inside[limit]
+                                   & ~|((pend_seg[sensor] ^ limit_segment[limit]) & window_mask);
+        end
+        assign at_zero = ~|((pend_seg[sensor] ^ window_base) & window_mask);
+        assign wrap    = knot_write & at_zero;
+        assign eq_low  = knot_write ? at_limit[1] : at_limit[0];
+        assign eq_mid  = knot_write ? at_limit[2] : at_limit[1];
+        assign eq_high = knot_write ? at_limit[3] : at_limit[2];
 
+        // The span check's compare, read from the base, and the three
+        // offsets just above its limit
         always_ff @(posedge clk) begin
-            far_ahead[sensor] <= knot_write ? far_next : far_now;
+            wait_past[sensor]  <= knot_write ? past_next[sensor] : past_now[sensor];
+            wait_clear[sensor] <= wrap | !(eq_low | eq_mid | (eq_high & !fraction[sensor]));
         end
     end
+
+    assign far_ahead = wait_past & wait_clear;
 
     assign eligible = pend_ready & ~far_ahead;
 

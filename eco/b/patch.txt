@@ -4,20 +4,33 @@
 
 # Round robin and issue
 # Every functional load of a pend_ready register reads eligible instead, that
-# is pend_ready & ~far_ahead. The register's output is inverted, so its loads
-# take ~pend_ready | far_ahead. The scan chain keeps the register's output.
-rewire u_arbiter/pend_ready[0] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[0] B=u_arbiter/far_ahead[0]
-rewire u_arbiter/pend_ready[1] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[1] B=u_arbiter/far_ahead[1]
-rewire u_arbiter/pend_ready[2] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[2] B=u_arbiter/far_ahead[2]
-rewire u_arbiter/pend_ready[3] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[3] B=u_arbiter/far_ahead[3]
+# is pend_ready & ~far_ahead, where far_ahead is wait_past & wait_clear. The
+# register's output is inverted, so its loads take ~pend_ready | far_ahead.
+# The scan chain keeps the register's output.
+rewire u_arbiter/pend_ready[0] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[0] B=u_arbiter/wait_past[0]&u_arbiter/wait_clear[0]
+rewire u_arbiter/pend_ready[1] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[1] B=u_arbiter/wait_past[1]&u_arbiter/wait_clear[1]
+rewire u_arbiter/pend_ready[2] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[2] B=u_arbiter/wait_past[2]&u_arbiter/wait_clear[2]
+rewire u_arbiter/pend_ready[3] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[3] B=u_arbiter/wait_past[3]&u_arbiter/wait_clear[3]
 
 # Clock leaves
-# The wait check compares the same request segment as the past_newest check,
-# so each far_ahead register joins the leaf of its sensor's past_newest.
-clock u_arbiter/far_ahead[0] u_arbiter/past_newest[0]
-clock u_arbiter/far_ahead[1] u_arbiter/past_newest[1]
-clock u_arbiter/far_ahead[2] u_arbiter/past_newest[2]
-clock u_arbiter/far_ahead[3] u_arbiter/past_newest[3]
+# The wait registers check the same request segment as the past_newest
+# register, so each joins the leaf of its sensor's past_newest.
+clock u_arbiter/wait_past[0] u_arbiter/past_newest[0]
+clock u_arbiter/wait_clear[0] u_arbiter/past_newest[0]
+clock u_arbiter/wait_past[1] u_arbiter/past_newest[1]
+clock u_arbiter/wait_clear[1] u_arbiter/past_newest[1]
+clock u_arbiter/wait_past[2] u_arbiter/past_newest[2]
+clock u_arbiter/wait_clear[2] u_arbiter/past_newest[2]
+clock u_arbiter/wait_past[3] u_arbiter/past_newest[3]
+clock u_arbiter/wait_clear[3] u_arbiter/past_newest[3]
+
+# Shared inputs
+# wait_past takes the same input as past_newest, so it reads that register's
+# D net and keeps the compare off the new logic.
+share u_arbiter/wait_past[0] u_arbiter/past_newest[0]
+share u_arbiter/wait_past[1] u_arbiter/past_newest[1]
+share u_arbiter/wait_past[2] u_arbiter/past_newest[2]
+share u_arbiter/wait_past[3] u_arbiter/past_newest[3]
 
 # Test ports
 # The scan chains exist in the layout alone, so their outputs are not compared.

@@ -1,8 +1,16 @@
 diff --git a/rtl/rip_arbiter.sv b/rtl/rip_arbiter.sv
-index 70ae7f4..76f51ef 100644
+index 70ae7f4..3d302d1 100644
 --- a/rtl/rip_arbiter.sv
 +++ b/rtl/rip_arbiter.sv
-@@ -27,6 +27,7 @@ module rip_arbiter (
+@@ -16,6 +16,7 @@ module rip_arbiter (
+     input  logic [7:0]       span_last,
+     input  logic [7:0]       span_first,
+     input  logic [31:0]      newest_next,
++    input  logic [31:0]      newest,
+     input  logic [8:0]       count,
+     input  logic             knot_write,
+ 
+@@ -27,6 +28,7 @@ module rip_arbiter (
      output logic [15:0]      req_u,
  
      output logic             clamp_old_set,
@@ -10,16 +18,18 @@ index 70ae7f4..76f51ef 100644
      output logic [7:0]       request_in_use,
      output logic [3:0]       sensor_frame
  );
-@@ -66,6 +67,8 @@ module rip_arbiter (
+@@ -66,6 +68,10 @@ module rip_arbiter (
      logic [3:0][31:0] pend_seg;
      logic [3:0][15:0] pend_u;
      logic [3:0]       pend_frame;
 +    logic [3:0]       pend_fraction;
 +    logic [3:0]       far_ahead;
++    logic [3:0]       wait_past;
++    logic [3:0]       wait_clear;
      logic [1:0]       grant;
      logic             issue;
  
-@@ -77,6 +80,7 @@ module rip_arbiter (
+@@ -77,6 +83,7 @@ module rip_arbiter (
          logic [31:0] seg_value;
          logic [15:0] u_value;
          logic        frame_value;
@@ -27,7 +37,7 @@ index 70ae7f4..76f51ef 100644
  
          rip_clock_gate u_pend_gate (
              .clk     (clk),
-@@ -91,9 +95,15 @@ module rip_arbiter (
+@@ -91,9 +98,15 @@ module rip_arbiter (
              frame_value <= input_frame[sensor];
          end
  
@@ -46,7 +56,7 @@ index 70ae7f4..76f51ef 100644
  
          always_ff @(posedge clk) begin
              if (!rst_n) begin
-@@ -138,12 +148,16 @@ module rip_arbiter (
+@@ -138,12 +151,16 @@ module rip_arbiter (
      // Round robin
      // ------------------------------------------------------------------------
  
@@ -64,50 +74,77 @@ index 70ae7f4..76f51ef 100644
                  grant = last_served + 2'(step) + 2'd1;
              end
          end
-@@ -191,12 +205,14 @@ module rip_arbiter (
-     logic signed [32:0] newest_limit;
-     logic signed [32:0] oldest_limit;
-     logic signed [32:0] oldest_limit_next;
-+    logic signed [32:0] wait_limit;
+@@ -183,6 +200,19 @@ module rip_arbiter (
+         window_base <= newest_next - 32'(window_back);
+     end
  
-     assign usable            = count[8] ? 9'd255 : count;
-     assign usable_next       = (count >= 9'd255) ? 9'd255 : count + 9'd1;
-     assign newest_limit      = window_back - 33'sd1;
-     assign oldest_limit      = window_back + 33'sd2 - 33'(usable);
-     assign oldest_limit_next = window_back + 33'sd3 - 33'(usable_next);
-+    assign wait_limit        = window_back + 33'sd2;
- 
-     // ------------------------------------------------------------------------
-     // Span check
-@@ -218,6 +234,8 @@ module rip_arbiter (
++    // The wait's limits back - 1 to back + 2 as segments. window_base is
++    // NEWEST - back, so offset back - 1 + i is segment NEWEST - 1 + i, except
++    // in the cycle after CTRL changes K, while no request may be pending.
++    // Only back - 1 and back can lie outside the window: at K = 31, where back
++    // is -1.
++    logic [3:0][31:0] limit_segment;
++    logic [3:0]       limit_inside;
++
++    for (genvar limit = 0; limit < 4; limit++) begin : g_limit
++        assign limit_segment[limit] = newest + 32'(limit) - 32'd1;
++        assign limit_inside[limit]  = (limit >= 2) | !window_back[32];
++    end
++
+     // Offset limits. The second of each pair holds after the knot in the
+     // holding register is written, when NEWEST is one higher, the offset one
+     // lower and a request at offset 0 moves to the top of the window.
+@@ -218,6 +248,12 @@ module rip_arbiter (
          logic               past_next;
          logic               before_now;
          logic               before_next;
-+        logic               far_now;
-+        logic               far_next;
++        logic [3:0]         at_limit;
++        logic               at_zero;
++        logic               eq_low;
++        logic               eq_mid;
++        logic               eq_high;
++        logic               wrap;
  
          assign offset        = (pend_seg[sensor] - window_base) & window_mask;
          assign offset_signed = $signed({1'b0, offset});
-@@ -228,9 +246,18 @@ module rip_arbiter (
+@@ -228,19 +264,44 @@ module rip_arbiter (
          assign before_now  = offset_signed < oldest_limit;
          assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
  
 +        // t more than one interval past NEWEST is n' - NEWEST >= 2, or
-+        // n' - NEWEST = 1 with a nonzero fraction
-+        assign far_now  = (offset_signed >= wait_limit)
-+                        | ((offset_signed == wait_limit - 33'sd1) & pend_fraction[sensor]);
-+        assign far_next = at_bottom
-+                        | (offset_signed >= wait_limit + 33'sd1)
-+                        | ((offset_signed == wait_limit) & pend_fraction[sensor]);
++        // n' - NEWEST = 1 with a nonzero fraction: offset >= back + 2, or
++        // offset = back + 1 with a fraction, each one higher after a write.
++        // That is the span check's compare (offset >= back - 1, or >= back
++        // after a write) less the three offsets just above its limit, the
++        // third only without a fraction. The compare is registered again as
++        // wait_past, beside past_newest, and wait_clear holds that the offset
++        // is none of the three; a request at offset 0 when a knot is written
++        // waits, and then wait_clear is set. Offset back - 1 + i is the segment
++        // NEWEST - 1 + i, so each equal compare takes the low 32 - K bits of
++        // the request's segment against that segment, with no subtraction.
++        for (genvar limit = 0; limit < 4; limit++) begin : g_equal
++            assign at_limit[limit] = limit_inside[limit]
++                                   & ~|((pend_seg[sensor] ^ limit_segment[limit]) & window_mask);
++        end
++        assign at_zero = ~|((pend_seg[sensor] ^ window_base) & window_mask);
++
++        assign eq_low  = knot_write ? at_limit[1] : at_limit[0];
++        assign eq_mid  = knot_write ? at_limit[2] : at_limit[1];
++        assign eq_high = knot_write ? at_limit[3] : at_limit[2];
++        assign wrap    = knot_write & at_zero;
 +
          always_ff @(posedge clk) begin
              past_newest[sensor]   <= knot_write ? past_next : past_now;
              before_oldest[sensor] <= knot_write ? before_next : before_now;
-+            far_ahead[sensor]     <= knot_write ? far_next : far_now;
++            wait_past[sensor]     <= knot_write ? past_next : past_now;
++            wait_clear[sensor]    <= wrap | !(eq_low | eq_mid | (eq_high & !pend_fraction[sensor]));
              place_slot[sensor]    <= window_base[7:0] + offset[7:0];
          end
      end
-@@ -239,8 +266,7 @@ module rip_arbiter (
+ 
++    assign far_ahead = wait_past & wait_clear;
++
+     // ------------------------------------------------------------------------
      // Issue
      // ------------------------------------------------------------------------
  
@@ -117,7 +154,7 @@ index 70ae7f4..76f51ef 100644
      assign req_sensor = grant;
      assign req_frame  = pend_frame[grant];
  
-@@ -265,4 +291,27 @@ module rip_arbiter (
+@@ -265,4 +326,27 @@ module rip_arbiter (
          end
      end
  
@@ -146,7 +183,7 @@ index 70ae7f4..76f51ef 100644
 +
  endmodule
 diff --git a/rtl/rip_top.sv b/rtl/rip_top.sv
-index 06cdc78..b601a1a 100644
+index 06cdc78..a1ab985 100644
 --- a/rtl/rip_top.sv
 +++ b/rtl/rip_top.sv
 @@ -284,6 +284,7 @@ module rip_top (
@@ -165,7 +202,15 @@ index 06cdc78..b601a1a 100644
          .sensor_frame     (sensor_frame),
          .pose_in_use      (request_in_use | spline_in_use),
          .ref_sel          (ref_sel),
-@@ -424,6 +426,7 @@ module rip_top (
+@@ -415,6 +417,7 @@ module rip_top (
+         .span_last      (span_last),
+         .span_first     (span_first),
+         .newest_next    (newest_next),
++        .newest         (newest),
+         .count          (knot_count),
+         .knot_write     (knot_write),
+         .req_valid      (req_valid),
+@@ -424,6 +427,7 @@ module rip_top (
          .req_seg        (req_seg),
          .req_u          (req_u),
          .clamp_old_set  (clamp_old_set),
