@@ -18,9 +18,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------ core grid
 # Rails and M5/M6 straps feed the cells of the channels and the centre. M7
 # straps cross the whole row, partitions included, and M8 straps are the
-# block's supply pins. The M5 straps keep the partition's 5.4 um pitch,
-# because at 10.8 um the rails under the spline unit's multipliers dropped
-# 3.2 % of the supply. The M7 straps take the same pitch as well. Sign-off's
+# block's supply pins. The M5 straps of each net repeat every 2.7 um, half
+# the partition's pitch, because the top's own drop analysis read 3.2 % of
+# the supply over the spline unit's multipliers at 10.8 um and 1.53 % at
+# 5.4 um, against its share of 1.5 %; the same placement read 0.92 % at
+# 2.7 um. The M6 and M7 straps keep the 5.4 um pitch. Sign-off's
 # drop analysis draws each partition's 72 mA at the partition's centre line,
 # from where it runs along the partition's M6 pin straps to the nearest M7
 # strap, and at 10.8 um up to 8 um of M6 lay in that path (1.9 % of drop on
@@ -29,7 +31,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M8
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
