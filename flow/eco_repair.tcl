@@ -139,6 +139,14 @@ if {$setup >= $setup_margin && $hold >= 0} {
         }
     }
 
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
     global_route -start_incremental
 
     # The fill leaves no site free, so the fillers go before the repair, or
@@ -156,14 +164,9 @@ if {$setup >= $setup_margin && $hold >= 0} {
         $object setDoNotTouch 0
     }
 
-    # Placement of the repair's cells, every other cell locked.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    # Placement of the repair's cells, every frozen cell locked since before
+    # the repair, whose own legalization moved a frozen cell by one site on
+    # layout eb21 while only detailed placement was locked.
     detailed_placement
     check_placement
     foreach inst $locked {
