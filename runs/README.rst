@@ -80,6 +80,22 @@ ts5     rip_top     whole sign-off, FAIL [19]         +15.6      0          +1.9
 eb9a    rip_top     ECO b on t7, wrong reuse [20]     n/a        n/a        n/a        n/a       0       n/a          783e32f
 eb9     rip_top     ECO b on t7, proven reuse         -260.8     n/a        n/a        n/a       n/a     n/a          f8886f7
 m6      most        make signoff, record [21]         +15.6      0          +1.87      n/a       0       n/a          ba6262b
+eb10    rip_top     ECO b on t7, base offsets [22]    n/a [23]   n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb11    rip_top     ECO b on t7, equal compares       -198.6     n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb12    rip_top     ECO b on t7, four registers       -35.1      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb13    rip_top     ECO b on t7, one register         -131.7     n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb14    rip_top     ECO b on t7, past copy, clear     -160.4     n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb15    rip_top     ECO b on t7, past copy, three     -71.5      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb16    rip_top     ECO b on t7, eb15 with share      -56.8      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb17    rip_top     ECO b on t7, base plus limit      -457.8     n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb18    rip_top     ECO b on t7, limit registers      -785.7     n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+t8-m5   rip_top     M5 at 2.7 um, routed, GDS         +13.1      0          +10.2      n/a       0       n/a          7cf9b64 [24]
+t8-sk   rip_top     t8 with a skew bound, GDS         +17.6      0          +11.6      n/a       0       n/a          7cf9b64 [24]
+t8      rip_top     M5 at 2.7 um, padding, GDS        +16.1      0          +2.8       n/a       0       n/a          2c912fa
+eb19    rip_top     ECO b on t8, eb16's form          -47.9      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb20    rip_top     ECO b on t8, NEWEST compares      -69.8      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
+eb21    rip_top     ECO b on t8, two registers        +6.2       n/a        +9.2       n/a       n/a     n/a          1765de6
+ts6     rip_top     whole sign-off on t8, FAIL [25]   +40.4      0          +4.8       n/a       0       n/a          ee410fa
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -113,6 +129,15 @@ comparisons failed on four registers (``rip_top_t7.rst``). [21] The list
 stopped after the ECO-c top, and the ECO-a-and-c runs and the checks of the
 ECO-c family ran after it; the ECO-b family was left out
 (``make_signoff_m6.rst``).
+[22] Trials of the ECO-b form in a working tree after that commit; each form
+is described in ``eco_b.rst``, section 6, and only eb21's was committed
+(1765de6). The WNS is the router's after routing and the repair stage.
+[23] -200.5 ps after routing, before the repair stage, whose result was not
+read. [24] Trial settings in a working tree after that commit
+(``rip_top_t8.rst``). [25] Failed only ``levels``: the partition's run that
+the build held had judged a stream of the same layout written at another
+date; the record it wrote was discarded, and run m7 ran in the build of run
+m6 (``make_signoff_m7.rst``).
 
 2  Records
 ==========
@@ -130,7 +155,7 @@ ECO-c family ran after it; the ECO-b family was left out
 * ``make_signoff_m2.rst``: make signoff from a clean checkout with the release bars, both levels PASS.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
-* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2) and the superseded cone copy (eb1 to eb4).
+* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), and the forms of the wait on the mended top (eb10 to eb21).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
@@ -142,6 +167,8 @@ ECO-c family ran after it; the ECO-b family was left out
 * ``release_runs.rst``: where a sign-off run's time goes, and the release run of release 1.2 in four parts.
 * ``rip_top_t7.rst``: the top laid out again with the mended pose-request path (t7, ts5), and ECO b on it (eb9a, eb9).
 * ``make_signoff_m6.rst``: the record run of the list on the new top, and what it left out.
+* ``rip_top_t8.rst``: the top laid out again for its own IR drop and for room beside the arbiter (t8-m5, t8-sk, t8), and ECO b on it.
+* ``make_signoff_m7.rst``: the record run of every top on layout t8 and their own checks.
 
 3  Release 1.0
 ==============

@@ -1,13 +1,16 @@
-=========================================================
-ECO b: the patch at the change points, layouts eb5 to eb8
-=========================================================
+============================================================
+ECO b: the patch at the change points, layouts eb5 to eb21
+============================================================
 
 ECO b (Narew-RIP Specification, section 12.3) changes the arbiter and the
 status register of the top. Its RTL and testbench changes are the patches in
 ``eco/b/``; the layout is a script on the frozen top (netlist freeze record).
 Layouts eb1 to eb4 (release 1.0) copied whole fan-in cones and gave four new
 registers useful skew behind two buffers after their leaf. They are
-superseded by eb8 and recorded in section 5.
+superseded by eb8 and recorded in section 5. Sections 1 to 4 describe eb8,
+the ECO-b layout of release 1.1 on top layout t6. After the mend of the
+pose-request path the top was laid out again, and section 6 describes ECO b on
+the new top layouts t7 and t8, where its wait decision took a new form.
 
 1  The change and its size
 ==========================
@@ -180,15 +183,7 @@ with the partitions as boxes and ``scan_en`` held at 0: EQUIVALENT (exit 0),
 
 Run m4 (``runs/make_signoff_m4.rst``) rebuilt the ECO-b top from a clean
 checkout of commit 5da2ca9 with the same DEF as eb8 and the same sign-off
-figures. The picture below (``make image-eco-b``, written by
-``flow/eco_image.py`` from the two DEFs of run m4) shows the centre of the top
-between the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the
-1,330 added cells that lie there in red, the removed ones in blue and the
-frozen cells in grey.
-
-.. image:: rip_top_eco_b.png
-   :width: 700
-   :alt: added ECO-b cells in red, spread over the arbiter between the knot SRAMs
+figures.
 
 5  Superseded layouts eb1 to eb4
 ================================
@@ -204,3 +199,120 @@ rerouted, with the two buffers excepted from the clock-tree keep. Release 1.0
 (commit 2e9986e) ships eb4. The skew buffers changed the frozen clock tree,
 and the copy was ten times the change, so eb5 onwards patch at the change
 points and keep the tree.
+
+6  ECO b on the mended top, layouts eb10 to eb21
+================================================
+
+The mend of commit 016dcb6 places each request's segment in a window tied to
+NEWEST, and ECO b's wait compares the request's offset in that window with
+``back + 2`` (or ``back + 1`` with a fraction), one higher after a knot write
+(Narew-RIP Specification, section 12.3). On the top layout t7 the patch of
+that first form could not meet setup (``rip_top_t7.rst``, eb9: -260.8 ps).
+The table gives each form that was tried and the router's setup slack: at
+the ECO stage's repair (the ``LPN-0116`` line) and after routing and the
+repair stage. Every run patched the netlist of the patched RTL into the
+frozen top with ``scripts/eco_patch.py`` and passed the patch's final check
+on 8,192 fresh patterns.
+
+=====  ======  ===================================================  ======  ==========  ==========
+Run    Top     Form of the wait                                     Copied  ECO stage   Routed
+                                                                    cells   (ps)        (ps)
+=====  ======  ===================================================  ======  ==========  ==========
+eb10   t7      first form, base nets read by proof                  1,053   -245.4      not read
+eb11   t7      equal compares on the offset, one register           1,129   -208.8      -198.6
+eb12   t7      past_newest read, three equal registers, one wrap    1,091   -31.2       -35.1
+eb13   t7      one register, past's input and the equal compares    1,141   -121.0      -131.7
+eb14   t7      a copy of past_newest and one clear register         1,205   -163.3      -160.4
+eb15   t7      a copy of past_newest and three equal registers      1,117   -71.7       -71.5
+eb16   t7      eb15, the copy reads past_newest's input (share)     1,069   -64.7       -56.8
+eb17   t7      eb16, equal compares against base plus limit         1,914   -505.2      -457.8
+eb18   t7      eb16, limits registered from the knot store          1,867   -937.6      -785.7
+eb19   t8      eb16                                                 1,072   -59.8       -47.9
+eb20   t8      eb16, equal compares against NEWEST - 1 to + 2       1,272   -81.2       -69.8
+eb21   t8      eb20 with one clear register beside the copy         1,371   -13.3       +6.2
+=====  ======  ===================================================  ======  ==========  ==========
+
+The first form compared the offset with the wait limit by a compare of its
+own. Without the base's offsets (eb9) the copy held four 32-bit
+subtractors. ``scripts/eco_patch.py`` now reads a base net of more than
+eight sources where the equivalence checker proves the pair equal
+(``tools/prove_cones.sh``), which let eb10 read the base's offsets, but the
+new compare after them was still 200 ps short (-200.5 ps after routing,
+before the repair stage, whose result was not read): the offset's top bits
+leave a ripple subtractor about 700 ps after the clock.
+
+The wait is therefore formed from the span check's own compare. An offset of
+at least ``back + 2`` is an offset of at least ``back - 1`` (``past_now``,
+the base's compare) that is none of ``back - 1``, ``back`` and ``back + 1``,
+and the same holds one higher after a write, so that only equal compares are
+new (eb11 to eb16). Registered beside ``past_newest`` they moved the miss
+from the compare to the issue path (eb12) or to the equal compares, which
+still waited for the offset's top bits (eb15, eb16). A ``share`` line in
+``eco/b/patch.txt`` lets the copy of ``past_newest`` read that register's D
+net, which the patch's value table cannot offer, since NEWEST's next value
+depends on the issue and so lies behind the rewired loads. eb17 and eb18
+tried to avoid the subtraction and built long paths of their own.
+
+On t8, where the arbiter's cells carry two sites of padding a side, the
+equal compares take the segment's low ``32 - K`` bits against the segments
+NEWEST - 1 to NEWEST + 2 from the knot store, with no subtraction (eb20), and
+one register ``wait_clear`` holds that the offset is none of the three
+limits, so that the issue path reads ``far_ahead = wait_past & wait_clear``
+through one gate more than the base (eb21). Offset ``back - 1 + i`` is the
+segment NEWEST - 1 + i because ``window_base`` is NEWEST - back, except in the
+cycle after a write of ``CTRL`` changes K, while the integration notes,
+section 8, allow no pending request. ``make prove-eco-b-wait`` proves the
+form equal to the first one for every segment, window base, knot shift,
+fraction and write, with NEWEST taken as window base plus back (EQUIVALENT,
+2.6 s); on a copy whose wait ignores ``wait_clear`` it reports
+NOT-EQUIVALENT. The ECO-b, ECO-b-with-c, ECO-a-and-b and ECO-a-b-and-c
+benches pass on the new form.
+
+The patch of eb21 on top layout t8:
+
+::
+
+   rewired nets      4
+   rewired loads     13
+   new registers     18
+   endpoints compared 7818
+   endpoints changed 1
+   copied cells      1371
+   base nets read    612
+   shared D inputs   4
+   proven reuse      8 (59 pairs proven, 5 refuted, 2 checker runs)
+   check             8192 new patterns, 0 endpoints differ
+
+and its ECO stage:
+
+::
+
+   eco: eco_b, 1389 cells and 1389 nets added, 32 pins reconnected
+   eco: 10 cells swept
+   eco: repair added 838 cells
+   eco: eco_b, cells added 2227, removed 10, resized 0, moved 0 of 40104 (0.00%)
+   eco_repair: repair added 89 cells
+   worst slack max 6.23
+   worst slack min 9.23
+
+``make synth-eco-b-logic`` puts the new logic alone at 1,437 cells; the
+patch copies 1,371 and reads 612 base nets.
+
+The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
+from the DEFs of t8 and eb21 in run m7) shows the centre of the top between
+the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,398
+of the 2,316 added cells that lie there in red, the removed ones in blue and
+the frozen cells in grey.
+
+.. image:: rip_top_eco_b.png
+   :width: 700
+   :alt: added ECO-b cells in red, over the arbiter between the knot SRAMs
+
+The first sign-off run of eb21 (run m7) failed only its ``frozen`` check: the
+repair stage's own legalization had moved the base cell ``u_arbiter/_4438_``
+by one site (416.934 to 416.880 um), while the frozen cells were locked only
+around the stage's detailed placement, and the ECO stage's count of moved
+cells, taken before the repair stage, read 0. Commit c536cac locks them
+before the repair. The repair stage alone ran again, added 89 cells where it
+had added 87, left the cell in place, and ended at +6.23 ps setup and +9.23 ps
+hold in the router's timing; the figures above are that run's.

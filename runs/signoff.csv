@@ -71,36 +71,36 @@ rip_top,bench_cycles,8157
 rip_top,bench_point_rate,1
 rip_top,bench_pose_latency,51
 rip_top,bench_stall_rate,0.054
-rip_top,cell_area_um2,5535.84
+rip_top,cell_area_um2,5581.01
 rip_top,core_area_um2,132597
 rip_top,die_area_um2,135000
 rip_top,excepted_endpoints,1492
 rip_top,exceptions,11
-rip_top,hold_slack_ns,0.001869
+rip_top,hold_slack_ns,0.004822
 rip_top,max_delays_ns,10.938
 rip_top,period_ns,0.938
-rip_top,power_mw,225.222
-rip_top,setup_slack_ns,0.015612
+rip_top,power_mw,225.108
+rip_top,setup_slack_ns,0.040439
 rip_top,synth_cells,25477
 rip_top,timed_endpoints,27348
-rip_top,wire_length_um,493998
+rip_top,wire_length_um,494981
 rip_top-eco_a,bench_cycles,8157
 rip_top-eco_a,bench_point_rate,1
 rip_top-eco_a,bench_pose_latency,51
 rip_top-eco_a,bench_stall_rate,0.054
-rip_top-eco_a,cell_area_um2,5535.84
+rip_top-eco_a,cell_area_um2,5581.01
 rip_top-eco_a,core_area_um2,132597
 rip_top-eco_a,die_area_um2,135000
 rip_top-eco_a,excepted_endpoints,1492
 rip_top-eco_a,exceptions,11
-rip_top-eco_a,hold_slack_ns,0.001869
+rip_top-eco_a,hold_slack_ns,0.00456
 rip_top-eco_a,max_delays_ns,10.938
 rip_top-eco_a,period_ns,0.938
-rip_top-eco_a,power_mw,225.25
-rip_top-eco_a,setup_slack_ns,0.015612
+rip_top-eco_a,power_mw,225.136
+rip_top-eco_a,setup_slack_ns,0.040439
 rip_top-eco_a,synth_cells,25477
 rip_top-eco_a,timed_endpoints,27348
-rip_top-eco_a,wire_length_um,493998
+rip_top-eco_a,wire_length_um,494981
 rip_top-eco_ab,bench_cycles,8285
 rip_top-eco_ab,bench_point_rate,1
 rip_top-eco_ab,bench_pose_latency,51
@@ -152,23 +152,23 @@ rip_top-eco_ac,setup_slack_ns,0.015612
 rip_top-eco_ac,synth_cells,25477
 rip_top-eco_ac,timed_endpoints,27348
 rip_top-eco_ac,wire_length_um,493998
-rip_top-eco_b,bench_cycles,8285
+rip_top-eco_b,bench_cycles,8157
 rip_top-eco_b,bench_point_rate,1
 rip_top-eco_b,bench_pose_latency,51
 rip_top-eco_b,bench_stall_rate,0.054
-rip_top-eco_b,cell_area_um2,5647.72
+rip_top-eco_b,cell_area_um2,5831.72
 rip_top-eco_b,core_area_um2,132597
 rip_top-eco_b,die_area_um2,135000
-rip_top-eco_b,excepted_endpoints,1368
+rip_top-eco_b,excepted_endpoints,1496
 rip_top-eco_b,exceptions,11
-rip_top-eco_b,hold_slack_ns,0.006996
+rip_top-eco_b,hold_slack_ns,0.002557
 rip_top-eco_b,max_delays_ns,10.938
 rip_top-eco_b,period_ns,0.938
-rip_top-eco_b,power_mw,225.201
-rip_top-eco_b,setup_slack_ns,0.033085
-rip_top-eco_b,synth_cells,25200
-rip_top-eco_b,timed_endpoints,27596
-rip_top-eco_b,wire_length_um,543275
+rip_top-eco_b,power_mw,225.193
+rip_top-eco_b,setup_slack_ns,0.015351
+rip_top-eco_b,synth_cells,26686
+rip_top-eco_b,timed_endpoints,27420
+rip_top-eco_b,wire_length_um,592090
 rip_top-eco_bc,bench_cycles,8285
 rip_top-eco_bc,bench_point_rate,1
 rip_top-eco_bc,bench_pose_latency,51
@@ -190,16 +190,16 @@ rip_top-eco_c,bench_cycles,8157
 rip_top-eco_c,bench_point_rate,1
 rip_top-eco_c,bench_pose_latency,51
 rip_top-eco_c,bench_stall_rate,0.054
-rip_top-eco_c,cell_area_um2,5535.84
+rip_top-eco_c,cell_area_um2,5581.01
 rip_top-eco_c,core_area_um2,132597
 rip_top-eco_c,die_area_um2,135000
 rip_top-eco_c,excepted_endpoints,1492
 rip_top-eco_c,exceptions,11
-rip_top-eco_c,hold_slack_ns,0.001869
+rip_top-eco_c,hold_slack_ns,0.004669
 rip_top-eco_c,max_delays_ns,10.938
 rip_top-eco_c,period_ns,0.938
-rip_top-eco_c,power_mw,225.23
-rip_top-eco_c,setup_slack_ns,0.015612
+rip_top-eco_c,power_mw,225.116
+rip_top-eco_c,setup_slack_ns,0.040439
 rip_top-eco_c,synth_cells,25477
 rip_top-eco_c,timed_endpoints,27348
-rip_top-eco_c,wire_length_um,493998
+rip_top-eco_c,wire_length_um,494981
