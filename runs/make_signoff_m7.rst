@@ -28,8 +28,8 @@ signoff-eco-b           rip_top-eco_b       FAIL           21 min 07 s   c536cac
 signoff-eco-b           rip_top-eco_b       PASS           24 min 43 s   c536cac
 signoff-eco-a-top       rip_top-eco_a       PASS           22 min 17 s   ee410fa
 signoff-eco-c-top       rip_top-eco_c       PASS           24 min 06 s   c536cac
-signoff-eco-ac-top      rip_top-eco_ac      not run yet                  c536cac
-signoff-eco-bc-top      rip_top-eco_bc      not run yet                  c536cac
+signoff-eco-ac-top      rip_top-eco_ac      PASS           19 min 32 s   c536cac
+signoff-eco-bc-top      rip_top-eco_bc      PASS           20 min 07 s   c536cac
 signoff-eco-ab-top      rip_top-eco_ab      not run yet                  c536cac
 signoff-eco-abc-top     rip_top-eco_abc     not run yet                  c536cac
 ======================  ==================  =============  ============  ========
@@ -56,8 +56,8 @@ Configuration          Setup     Hold      Power       IR drop   Mutants       F
 ``rip_top-eco_b``      +15.4 ps  +2.56 ps  225.19 mW   1.10 %    96.7 / 100 %  2,316, 10, 0
 ``rip_top-eco_a``      +40.4 ps  +4.56 ps  225.14 mW   1.10 %    96.7 / 100 %  0, 0, 0
 ``rip_top-eco_c``      +40.4 ps  +4.67 ps  225.12 mW   1.10 %    96.7 / 100 %  0, 0, 0
-``rip_top-eco_ac``     n/a       n/a       n/a         n/a       n/a           not run yet
-``rip_top-eco_bc``     n/a       n/a       n/a         n/a       n/a           not run yet
+``rip_top-eco_ac``     +40.4 ps  +4.67 ps  225.14 mW   1.10 %    96.7 / 100 %  0, 0, 0
+``rip_top-eco_bc``     +15.4 ps  +2.40 ps  225.20 mW   1.10 %    96.7 / 100 %  0, 0, 0
 ``rip_top-eco_ab``     n/a       n/a       n/a         n/a       n/a           not run yet
 ``rip_top-eco_abc``    n/a       n/a       n/a         n/a       n/a           not run yet
 =====================  ========  ========  ==========  ========  ============  ===============================
@@ -79,8 +79,8 @@ base             +27.48, +5.18 ps        0.990 / 1.079 %    26,660, 58.6 ps     
 ECO b            +15.29, +1.17 ps        0.990 / 1.079 %    26,678, 61.1 ps           pass
 ECO a            +27.48, +4.73 ps        0.990 / 1.079 %    26,660, 58.6 ps           pass
 ECO c            +27.48, +4.98 ps        0.990 / 1.079 %    26,660, 58.9 ps           pass
-ECO a with c     not run yet
-ECO b with c     not run yet
+ECO a with c     +27.48, +4.76 ps        0.990 / 1.079 %    26,660, 58.8 ps           pass
+ECO b with c     +15.29, +1.30 ps        0.990 / 1.079 %    26,678, 61.3 ps           pass
 ECO b with a     not run yet
 ECO b with a, c  not run yet
 ===============  ======================  =================  ========================  ==========

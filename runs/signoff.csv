@@ -139,19 +139,19 @@ rip_top-eco_ac,bench_cycles,8157
 rip_top-eco_ac,bench_point_rate,1
 rip_top-eco_ac,bench_pose_latency,51
 rip_top-eco_ac,bench_stall_rate,0.054
-rip_top-eco_ac,cell_area_um2,5535.84
+rip_top-eco_ac,cell_area_um2,5581.01
 rip_top-eco_ac,core_area_um2,132597
 rip_top-eco_ac,die_area_um2,135000
 rip_top-eco_ac,excepted_endpoints,1492
 rip_top-eco_ac,exceptions,11
-rip_top-eco_ac,hold_slack_ns,0.001869
+rip_top-eco_ac,hold_slack_ns,0.004668
 rip_top-eco_ac,max_delays_ns,10.938
 rip_top-eco_ac,period_ns,0.938
-rip_top-eco_ac,power_mw,225.258
-rip_top-eco_ac,setup_slack_ns,0.015612
+rip_top-eco_ac,power_mw,225.144
+rip_top-eco_ac,setup_slack_ns,0.040439
 rip_top-eco_ac,synth_cells,25477
 rip_top-eco_ac,timed_endpoints,27348
-rip_top-eco_ac,wire_length_um,493998
+rip_top-eco_ac,wire_length_um,494981
 rip_top-eco_b,bench_cycles,8157
 rip_top-eco_b,bench_point_rate,1
 rip_top-eco_b,bench_pose_latency,51
@@ -169,23 +169,23 @@ rip_top-eco_b,setup_slack_ns,0.015351
 rip_top-eco_b,synth_cells,26686
 rip_top-eco_b,timed_endpoints,27420
 rip_top-eco_b,wire_length_um,592090
-rip_top-eco_bc,bench_cycles,8285
+rip_top-eco_bc,bench_cycles,8157
 rip_top-eco_bc,bench_point_rate,1
 rip_top-eco_bc,bench_pose_latency,51
 rip_top-eco_bc,bench_stall_rate,0.054
-rip_top-eco_bc,cell_area_um2,5639.15
+rip_top-eco_bc,cell_area_um2,5831.72
 rip_top-eco_bc,core_area_um2,132597
 rip_top-eco_bc,die_area_um2,135000
-rip_top-eco_bc,excepted_endpoints,1368
+rip_top-eco_bc,excepted_endpoints,1496
 rip_top-eco_bc,exceptions,11
-rip_top-eco_bc,hold_slack_ns,0.00684
+rip_top-eco_bc,hold_slack_ns,0.002404
 rip_top-eco_bc,max_delays_ns,10.938
 rip_top-eco_bc,period_ns,0.938
-rip_top-eco_bc,power_mw,225.209
-rip_top-eco_bc,setup_slack_ns,0.033085
-rip_top-eco_bc,synth_cells,25200
-rip_top-eco_bc,timed_endpoints,27596
-rip_top-eco_bc,wire_length_um,543275
+rip_top-eco_bc,power_mw,225.201
+rip_top-eco_bc,setup_slack_ns,0.015351
+rip_top-eco_bc,synth_cells,26686
+rip_top-eco_bc,timed_endpoints,27420
+rip_top-eco_bc,wire_length_um,592090
 rip_top-eco_c,bench_cycles,8157
 rip_top-eco_c,bench_point_rate,1
 rip_top-eco_c,bench_pose_latency,51
