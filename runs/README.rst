@@ -96,6 +96,7 @@ eb19    rip_top     ECO b on t8, eb16's form          -47.9      n/a        n/a 
 eb20    rip_top     ECO b on t8, NEWEST compares      -69.8      n/a        n/a        n/a       n/a     n/a          7cf9b64 [22]
 eb21    rip_top     ECO b on t8, two registers        +6.2       n/a        +9.2       n/a       n/a     n/a          1765de6
 ts6     rip_top     whole sign-off on t8, FAIL [25]   +40.4      0          +4.8       n/a       0       n/a          ee410fa
+m7      tops        eight tops on t8, record [26]     +15.4      0          +2.30      n/a       0       n/a          c536cac
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -138,6 +139,9 @@ read. [24] Trial settings in a working tree after that commit
 the build held had judged a stream of the same layout written at another
 date; the record it wrote was discarded, and run m7 ran in the build of run
 m6 (``make_signoff_m7.rst``).
+[26] The lowest setup is that of ``rip_top-eco_ab`` and the lowest hold that of
+``rip_top-eco_ab``; the base top reads +40.4 ps and +4.82 ps. The base and ECO-a
+tops ran on ee410fa, the rest on c536cac (``make_signoff_m7.rst``).
 
 2  Records
 ==========

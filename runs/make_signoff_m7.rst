@@ -30,8 +30,8 @@ signoff-eco-a-top       rip_top-eco_a       PASS           22 min 17 s   ee410fa
 signoff-eco-c-top       rip_top-eco_c       PASS           24 min 06 s   c536cac
 signoff-eco-ac-top      rip_top-eco_ac      PASS           19 min 32 s   c536cac
 signoff-eco-bc-top      rip_top-eco_bc      PASS           20 min 07 s   c536cac
-signoff-eco-ab-top      rip_top-eco_ab      not run yet                  c536cac
-signoff-eco-abc-top     rip_top-eco_abc     not run yet                  c536cac
+signoff-eco-ab-top      rip_top-eco_ab      PASS           19 min 09 s   c536cac
+signoff-eco-abc-top     rip_top-eco_abc     PASS           23 min 40 s   c536cac
 ======================  ==================  =============  ============  ========
 
 The base top's run wrote its record into the working tree of the build,
@@ -58,8 +58,8 @@ Configuration          Setup     Hold      Power       IR drop   Mutants       F
 ``rip_top-eco_c``      +40.4 ps  +4.67 ps  225.12 mW   1.10 %    96.7 / 100 %  0, 0, 0
 ``rip_top-eco_ac``     +40.4 ps  +4.67 ps  225.14 mW   1.10 %    96.7 / 100 %  0, 0, 0
 ``rip_top-eco_bc``     +15.4 ps  +2.40 ps  225.20 mW   1.10 %    96.7 / 100 %  0, 0, 0
-``rip_top-eco_ab``     n/a       n/a       n/a         n/a       n/a           not run yet
-``rip_top-eco_abc``    n/a       n/a       n/a         n/a       n/a           not run yet
+``rip_top-eco_ab``     +15.4 ps  +2.30 ps  225.22 mW   1.10 %    96.7 / 100 %  0, 0, 0
+``rip_top-eco_abc``    +15.4 ps  +2.40 ps  225.23 mW   1.10 %    96.7 / 100 %  0, 0, 0
 =====================  ========  ========  ==========  ========  ============  ===============================
 
 Each top's run read a point rate of 1.000 in the workload (8157 cycles), 99.63 % of
@@ -81,8 +81,8 @@ ECO a            +27.48, +4.73 ps        0.990 / 1.079 %    26,660, 58.6 ps     
 ECO c            +27.48, +4.98 ps        0.990 / 1.079 %    26,660, 58.9 ps           pass
 ECO a with c     +27.48, +4.76 ps        0.990 / 1.079 %    26,660, 58.8 ps           pass
 ECO b with c     +15.29, +1.30 ps        0.990 / 1.079 %    26,678, 61.3 ps           pass
-ECO b with a     not run yet
-ECO b with a, c  not run yet
+ECO b with a     +15.29, +2.65 ps        0.990 / 1.079 %    26,678, 61.1 ps           pass
+ECO b with a, c  +15.29, +0.92 ps        0.990 / 1.079 %    26,678, 61.2 ps           pass
 ===============  ======================  =================  ========================  ==========
 
 The other checks: ``check-scan-top`` PASS (452 s), ``check-slvt-top`` PASS (2 s), ``prove-top-final`` PASS (23 s), ``check-scan-eco-b`` PASS (444 s), ``prove-eco-b`` PASS (29 s). Every own check here read the sign-off extraction of its level from run m7 and of the partitions from run m6.

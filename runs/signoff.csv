@@ -101,40 +101,40 @@ rip_top-eco_a,setup_slack_ns,0.040439
 rip_top-eco_a,synth_cells,25477
 rip_top-eco_a,timed_endpoints,27348
 rip_top-eco_a,wire_length_um,494981
-rip_top-eco_ab,bench_cycles,8285
+rip_top-eco_ab,bench_cycles,8157
 rip_top-eco_ab,bench_point_rate,1
 rip_top-eco_ab,bench_pose_latency,51
 rip_top-eco_ab,bench_stall_rate,0.054
-rip_top-eco_ab,cell_area_um2,5639.15
+rip_top-eco_ab,cell_area_um2,5831.72
 rip_top-eco_ab,core_area_um2,132597
 rip_top-eco_ab,die_area_um2,135000
-rip_top-eco_ab,excepted_endpoints,1368
+rip_top-eco_ab,excepted_endpoints,1496
 rip_top-eco_ab,exceptions,11
-rip_top-eco_ab,hold_slack_ns,0.006735
+rip_top-eco_ab,hold_slack_ns,0.002295
 rip_top-eco_ab,max_delays_ns,10.938
 rip_top-eco_ab,period_ns,0.938
-rip_top-eco_ab,power_mw,225.229
-rip_top-eco_ab,setup_slack_ns,0.033085
-rip_top-eco_ab,synth_cells,25200
-rip_top-eco_ab,timed_endpoints,27596
-rip_top-eco_ab,wire_length_um,543275
-rip_top-eco_abc,bench_cycles,8285
+rip_top-eco_ab,power_mw,225.221
+rip_top-eco_ab,setup_slack_ns,0.015351
+rip_top-eco_ab,synth_cells,26686
+rip_top-eco_ab,timed_endpoints,27420
+rip_top-eco_ab,wire_length_um,592090
+rip_top-eco_abc,bench_cycles,8157
 rip_top-eco_abc,bench_point_rate,1
 rip_top-eco_abc,bench_pose_latency,51
 rip_top-eco_abc,bench_stall_rate,0.054
-rip_top-eco_abc,cell_area_um2,5639.15
+rip_top-eco_abc,cell_area_um2,5831.72
 rip_top-eco_abc,core_area_um2,132597
 rip_top-eco_abc,die_area_um2,135000
-rip_top-eco_abc,excepted_endpoints,1368
+rip_top-eco_abc,excepted_endpoints,1496
 rip_top-eco_abc,exceptions,11
-rip_top-eco_abc,hold_slack_ns,0.006842
+rip_top-eco_abc,hold_slack_ns,0.002403
 rip_top-eco_abc,max_delays_ns,10.938
 rip_top-eco_abc,period_ns,0.938
-rip_top-eco_abc,power_mw,225.237
-rip_top-eco_abc,setup_slack_ns,0.033085
-rip_top-eco_abc,synth_cells,25200
-rip_top-eco_abc,timed_endpoints,27596
-rip_top-eco_abc,wire_length_um,543275
+rip_top-eco_abc,power_mw,225.23
+rip_top-eco_abc,setup_slack_ns,0.015351
+rip_top-eco_abc,synth_cells,26686
+rip_top-eco_abc,timed_endpoints,27420
+rip_top-eco_abc,wire_length_um,592090
 rip_top-eco_ac,bench_cycles,8157
 rip_top-eco_ac,bench_point_rate,1
 rip_top-eco_ac,bench_pose_latency,51
