@@ -929,13 +929,22 @@ past the newest knot's time. With the segment n' placed in the window of the
 Narew-RIP Interface Specification, section 7.1, a request waits while
 n' - NEWEST >= 2, or n' - NEWEST = 1 with any of the K low bits of t set, and
 it sets the sticky flag ``KNOT_WAIT`` when it starts to wait. A request whose
-four knots are usable is therefore never held. A waiting request is passed over
-by the round-robin, and the other partitions are still served. All other
-requests follow the base rules, clamping included. A request up to one interval
-past the newest knot is therefore still clamped and evaluated. While fewer than
-four knots are stored a request waits under the base rule and does not set
-``KNOT_WAIT``. It sets the flag once four are stored, if it is then more than
-one interval past the newest knot.
+four knots are usable is therefore never held.
+
+While a request is pending, n' is placed again in every cycle with the current
+NEWEST. A knot written while n' is the lowest segment of the window leaves n'
+below the window, and from then on the request does not wait while it stays
+pending. At K = 31 the window holds only NEWEST + 1 and NEWEST + 2, and that
+knot is knot n' itself. At every K from 1 to 31 a waiting request therefore
+resumes once knot n' is stored, or knot n' - 1 when none of the K low bits of t
+is set, and the base rules then clamp and evaluate it.
+
+A waiting request is passed over by the round-robin, and the other partitions
+are still served. All other requests follow the base rules, clamping included.
+A request up to one interval past the newest knot is therefore still clamped
+and evaluated. While fewer than four knots are stored a request waits under the
+base rule and does not set ``KNOT_WAIT``. It sets the flag once four are
+stored, if it is then more than one interval past the newest knot.
 
 12.4  ECO c (partition, metal-only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

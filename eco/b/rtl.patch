@@ -1,5 +1,5 @@
 diff --git a/rtl/rip_arbiter.sv b/rtl/rip_arbiter.sv
-index 70ae7f4..3d302d1 100644
+index 70ae7f4..6cb73b2 100644
 --- a/rtl/rip_arbiter.sv
 +++ b/rtl/rip_arbiter.sv
 @@ -16,6 +16,7 @@ module rip_arbiter (
@@ -18,7 +18,7 @@ index 70ae7f4..3d302d1 100644
      output logic [7:0]       request_in_use,
      output logic [3:0]       sensor_frame
  );
-@@ -66,6 +68,10 @@ module rip_arbiter (
+@@ -66,6 +68,11 @@ module rip_arbiter (
      logic [3:0][31:0] pend_seg;
      logic [3:0][15:0] pend_u;
      logic [3:0]       pend_frame;
@@ -26,10 +26,11 @@ index 70ae7f4..3d302d1 100644
 +    logic [3:0]       far_ahead;
 +    logic [3:0]       wait_past;
 +    logic [3:0]       wait_clear;
++    logic [3:0]       below_window;
      logic [1:0]       grant;
      logic             issue;
  
-@@ -77,6 +83,7 @@ module rip_arbiter (
+@@ -77,6 +84,7 @@ module rip_arbiter (
          logic [31:0] seg_value;
          logic [15:0] u_value;
          logic        frame_value;
@@ -37,7 +38,7 @@ index 70ae7f4..3d302d1 100644
  
          rip_clock_gate u_pend_gate (
              .clk     (clk),
-@@ -91,9 +98,15 @@ module rip_arbiter (
+@@ -91,9 +99,15 @@ module rip_arbiter (
              frame_value <= input_frame[sensor];
          end
  
@@ -56,7 +57,7 @@ index 70ae7f4..3d302d1 100644
  
          always_ff @(posedge clk) begin
              if (!rst_n) begin
-@@ -138,12 +151,16 @@ module rip_arbiter (
+@@ -138,12 +152,16 @@ module rip_arbiter (
      // Round robin
      // ------------------------------------------------------------------------
  
@@ -74,7 +75,7 @@ index 70ae7f4..3d302d1 100644
                  grant = last_served + 2'(step) + 2'd1;
              end
          end
-@@ -183,6 +200,19 @@ module rip_arbiter (
+@@ -183,6 +201,19 @@ module rip_arbiter (
          window_base <= newest_next - 32'(window_back);
      end
  
@@ -94,7 +95,7 @@ index 70ae7f4..3d302d1 100644
      // Offset limits. The second of each pair holds after the knot in the
      // holding register is written, when NEWEST is one higher, the offset one
      // lower and a request at offset 0 moves to the top of the window.
-@@ -218,6 +248,12 @@ module rip_arbiter (
+@@ -218,6 +249,12 @@ module rip_arbiter (
          logic               past_next;
          logic               before_now;
          logic               before_next;
@@ -107,7 +108,7 @@ index 70ae7f4..3d302d1 100644
  
          assign offset        = (pend_seg[sensor] - window_base) & window_mask;
          assign offset_signed = $signed({1'b0, offset});
-@@ -228,19 +264,44 @@ module rip_arbiter (
+@@ -228,19 +265,57 @@ module rip_arbiter (
          assign before_now  = offset_signed < oldest_limit;
          assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
  
@@ -118,10 +119,14 @@ index 70ae7f4..3d302d1 100644
 +        // after a write) less the three offsets just above its limit, the
 +        // third only without a fraction. The compare is registered again as
 +        // wait_past, beside past_newest, and wait_clear holds that the offset
-+        // is none of the three; a request at offset 0 when a knot is written
-+        // waits, and then wait_clear is set. Offset back - 1 + i is the segment
++        // is none of the three. Offset back - 1 + i is the segment
 +        // NEWEST - 1 + i, so each equal compare takes the low 32 - K bits of
 +        // the request's segment against that segment, with no subtraction.
++        //
++        // A knot written while the request is at offset 0 leaves its segment
++        // below the window, and the request waits no more while it is
++        // pending. At K = 31 the window starts at NEWEST + 1, so that knot is
++        // the request's own segment, which the window cannot reach.
 +        for (genvar limit = 0; limit < 4; limit++) begin : g_equal
 +            assign at_limit[limit] = limit_inside[limit]
 +                                   & ~|((pend_seg[sensor] ^ limit_segment[limit]) & window_mask);
@@ -137,9 +142,18 @@ index 70ae7f4..3d302d1 100644
              past_newest[sensor]   <= knot_write ? past_next : past_now;
              before_oldest[sensor] <= knot_write ? before_next : before_now;
 +            wait_past[sensor]     <= knot_write ? past_next : past_now;
-+            wait_clear[sensor]    <= wrap | !(eq_low | eq_mid | (eq_high & !pend_fraction[sensor]));
++            wait_clear[sensor]    <= !wrap & !below_window[sensor]
++                                   & !(eq_low | eq_mid | (eq_high & !pend_fraction[sensor]));
              place_slot[sensor]    <= window_base[7:0] + offset[7:0];
          end
++
++        always_ff @(posedge clk) begin
++            if (!rst_n || input_valid[sensor]) begin
++                below_window[sensor] <= 1'b0;
++            end else if (wrap) begin
++                below_window[sensor] <= 1'b1;
++            end
++        end
      end
  
 +    assign far_ahead = wait_past & wait_clear;
@@ -154,7 +168,7 @@ index 70ae7f4..3d302d1 100644
      assign req_sensor = grant;
      assign req_frame  = pend_frame[grant];
  
-@@ -265,4 +326,27 @@ module rip_arbiter (
+@@ -265,4 +340,27 @@ module rip_arbiter (
          end
      end
  
