@@ -1,5 +1,5 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index f0eaf7c..584259b 100644
+index f0eaf7c..486f559 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
 @@ -75,10 +75,10 @@
@@ -11,7 +11,7 @@ index f0eaf7c..584259b 100644
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
 +      "+test=ring +seed=4 +ring_period_ns=15.7",
-+      "+test=knot_wait,commit_wait,knot_phases,window +seed=1"
++      "+test=knot_wait,commit_wait,knot_phases,window,wait_k31 +seed=1"
      ]
    },
    "spec": "doc/spec.rst",
@@ -54,7 +54,7 @@ index 75ee82a..25cb338 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index ce82010..a32ddf4 100644
+index ce82010..5f62c4b 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -59,6 +59,7 @@ module rip_tb;
@@ -205,7 +205,7 @@ index ce82010..a32ddf4 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2955,6 +3029,270 @@ module rip_tb;
+@@ -2955,6 +3029,354 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -473,15 +473,100 @@ index ce82010..a32ddf4 100644
 +      final_checks();
 +    endtask
 +
++    // ------------------------------------------------------------------------
++    // Test: knot wait at K = 31
++    // ------------------------------------------------------------------------
++
++    // At K = 31 the window is NEWEST + 1 to NEWEST + 2 and never holds
++    // NEWEST, so the knot of a waiting request's own segment must release it.
++    // The request lies ahead segments past NEWEST with one tick of fraction,
++    // and the knots up to its own segment follow one at a time.
++    task automatic k31_request(input int s, input int ahead);
++      logic [31:0] newest = knot_newest;
++      logic [31:0] t = ((newest + 32'(ahead)) << 31) | 32'd1;
++      string       what = $sformatf("K 31, NEWEST + %0d and one tick", ahead);
++      bit          wait_knots;
++      logic [31:0] placed;
++      logic [15:0] u;
++      bit          clamp_old;
++
++      configure_partition(s, 16'h0000, 16'hEC00, 9, 7);
++      part_write(s, P_CTRL, 16'h0001);
++      view_points(12, 1.0, 40.0);
++      queue_group(s, t, 1'b1);
++      queue_eof(s);
++      frame_labels[s].push_back($sformatf("%s, t %h", what, t));
++      wait_cycles(200);
++      check_waiting(s, what);
++      check_flags(FLAG_KNOT_WAIT, $sformatf("FLAGS once %s waits", what));
++      top_write(T_FLAGS, 16'h0008);
++
++      for (int k = 1; k <= ahead; k++) begin
++        queue_knot(newest + 32'(k));
++        wait_knots_sent(400);
++        wait_cycles(100);
++        if (k < ahead) begin
++          check_waiting(s, $sformatf("%s after knot NEWEST + %0d", what, k));
++          check_flags(4'h0, $sformatf("FLAGS after knot NEWEST + %0d, which leaves %s waiting", k, what));
++        end
++      end
++      check_register(node_of(s), P_STATUS, 16'h0000, 16'h0020,
++                     $sformatf("STATUS of %s after knot NEWEST + %0d", what, ahead));
++      wait_streams(4'(1 << s), 2000);
++
++      // resumed under the base rules, clamped to NEWEST - 2 with u = 0xFFFF
++      model_clamp(t, k_shift, knot_newest, knot_count, wait_knots, placed, u, clamp_old, 1'b1);
++      if (wait_knots || placed != knot_newest - 32'd2 || u != 16'hFFFF || clamp_old)
++        fail($sformatf("model takes %s to segment %h u %h, wait %b CLAMP_OLD %b", what, placed, u, wait_knots,
++                       clamp_old));
++
++      // a full group one interval past NEWEST is taken again
++      view_points(200, 1.0, 40.0);
++      queue_group(s, (knot_newest + 32'd1) << 31, 1'b1);
++      queue_eof(s);
++      frame_labels[s].push_back($sformatf("K 31, NEWEST + 1 exactly after %s", what));
++      wait_streams(4'(1 << s), 2000);
++      wait_idle(20000);
++    endtask
++
++    task automatic test_wait_k31();
++      logic [31:0] base = 32'hFFFF_FED3;
++      traj_yaw_rate = 0.03;
++      traj_tilt = 0.02;
++      traj_move = 10.0;
++      traj_origin = base;
++      bring_up();
++      start_streams();
++
++      // 300 knots up to NEWEST = 0xFFFF_FFFE, so the numbering wraps between the requests
++      top_write(T_CTRL, 16'd31);
++      top_write(T_KNOT_BASE_LO, base[15:0]);
++      top_write(T_KNOT_BASE_HI, base[31:16]);
++      queue_knots(base, 300);
++      wait_knots_sent(4000);
++      k31_request(0, 1);
++
++      // One more knot gives the second request's segment the other low bit.
++      // It runs in partition 1, so that it is judged apart from the first.
++      queue_knot(knot_newest + 32'd1);
++      wait_knots_sent(400);
++      k31_request(1, 2);
++      final_checks();
++      for (int s = 0; s < 2; s++)
++        if (frame_labels[s].size() != 0)
++          fail($sformatf("partition %0d: %0d labelled frames were not read out", s, frame_labels[s].size()));
++    endtask
++
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3184,6 +3522,8 @@ module rip_tb;
+@@ -3184,6 +3606,9 @@ module rip_tb;
          "edges":       bench.test_edges();
          "knot_phases": bench.test_knot_phases();
          "window":      bench.test_window();
 +        "knot_wait":   bench.test_knot_wait();
 +        "commit_wait": bench.test_commit_wait();
++        "wait_k31":    bench.test_wait_k31();
          default:       bench.fail($sformatf("unknown test %s", test_names[i]));
        endcase
      end
