@@ -77,6 +77,21 @@ bench-eco-c-base: build/eco_c/src/.patched
 	echo "$$plusargs: $$result"; \
 	test "$$result" = "BENCH PASS"
 
+# ------------------------------------------------------------------ ECO b: wait of the arbiter alone
+# The patched arbiter against the knot wait with n' placed once, as knots are
+# written one at a time, for K = 1 to 31 and requests at both ends of the
+# window.
+ECO_B_WAIT_TEST_SRC = $(addprefix build/eco_b/src/rtl/,rip_arbiter.sv rip_clock_gate.sv models/ICGx1_ASAP7_75t_L.v)
+
+.PHONY: test-eco-b-wait
+
+test-eco-b-wait: build/eco_b/src/.patched tests/eco_b_wait_test.sv
+	@mkdir -p build/eco_b/wait_test
+	$(SIMULATE) eco_b_wait_test tests/eco_b_wait_test.sv $(ECO_B_WAIT_TEST_SRC) > build/eco_b/wait_test/wait.log 2>&1; \
+	result=$$(tail -n 1 build/eco_b/wait_test/wait.log); \
+	echo "test-eco-b-wait: $$result"; \
+	test "$$result" = "BENCH PASS"
+
 # ------------------------------------------------------------------ ECO a: synthesis
 # The patched partition is synthesized with the base's script and settings.
 # The stamp hashes the patched sources, so a change of the testbench patch
