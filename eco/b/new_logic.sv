@@ -20,6 +20,7 @@ module rip_eco_b_logic (
     input  logic [3:0]              past_next,
     input  logic                    knot_write,
     input  logic [3:0]              pend_ready,
+    input  logic [3:0]              input_valid,
     input  logic                    span_ready,
 
     input  logic                    flags_write,
@@ -35,6 +36,7 @@ module rip_eco_b_logic (
     logic [3:0] far_ahead;
     logic [3:0] wait_past;
     logic [3:0] wait_clear;
+    logic [3:0] below_window;
 
     // The limits back - 1 to back + 2 as segments, NEWEST - 1 to NEWEST + 2,
     // and whether each lies inside the window
@@ -72,7 +74,17 @@ module rip_eco_b_logic (
         // offsets just above its limit
         always_ff @(posedge clk) begin
             wait_past[sensor]  <= knot_write ? past_next[sensor] : past_now[sensor];
-            wait_clear[sensor] <= wrap | !(eq_low | eq_mid | (eq_high & !fraction[sensor]));
+            wait_clear[sensor] <= !wrap & !below_window[sensor]
+                                & !(eq_low | eq_mid | (eq_high & !fraction[sensor]));
+        end
+
+        // Segment carried below the window by a knot write
+        always_ff @(posedge clk) begin
+            if (!rst_n || input_valid[sensor]) begin
+                below_window[sensor] <= 1'b0;
+            end else if (wrap) begin
+                below_window[sensor] <= 1'b1;
+            end
         end
     end
 

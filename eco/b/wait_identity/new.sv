@@ -9,13 +9,14 @@
 // bits against NEWEST - 1 to NEWEST + 2; in the arbiter NEWEST is a register
 // of its own and equals window_base + back except in the cycle after CTRL
 // changes K. The proof shows far_d equal to old.sv's for every segment,
-// window base, knot shift, fraction and write.
+// window base, knot shift, fraction, write and value of below_window.
 module far (
     input  logic [31:0] pend_seg,
     input  logic [31:0] window_base,
     input  logic [4:0]  knot_shift,
     input  logic        fraction,
     input  logic        knot_write,
+    input  logic        below_window,
     output logic        far_d
 );
     logic [31:0] window_mask;
@@ -57,6 +58,6 @@ module far (
     assign eq_mid     = knot_write ? at_limit[2] : at_limit[1];
     assign eq_high    = knot_write ? at_limit[3] : at_limit[2];
     assign wait_past  = knot_write ? past_next : past_now;
-    assign wait_clear = wrap | !(eq_low | eq_mid | (eq_high & !fraction));
+    assign wait_clear = !wrap & !below_window & !(eq_low | eq_mid | (eq_high & !fraction));
     assign far_d      = wait_past & wait_clear;
 endmodule

@@ -5,15 +5,17 @@
 // far_d is the input that far_ahead took when the wait was one register:
 // a magnitude compare of the request's offset against back + 2 (now) or
 // back + 3 (after a knot write), or the offset just below with a fraction.
-// window_back and window_mask are formed from knot_shift as the arbiter's
-// registers are, and pend_seg, window_base, the fraction and the write are
-// free.
+// A request at offset 0 in the cycle of a write, or one that below_window
+// marks, does not wait. window_back and window_mask are formed from
+// knot_shift as the arbiter's registers are, and pend_seg, window_base, the
+// fraction, the write and below_window are free.
 module far (
     input  logic [31:0] pend_seg,
     input  logic [31:0] window_base,
     input  logic [4:0]  knot_shift,
     input  logic        fraction,
     input  logic        knot_write,
+    input  logic        below_window,
     output logic        far_d
 );
     logic [31:0] window_mask;
@@ -35,8 +37,8 @@ module far (
     assign wait_limit = window_back + 33'sd2;
     assign far_now    = (offset_signed >= wait_limit)
                       | ((offset_signed == wait_limit - 33'sd1) & fraction);
-    assign far_next   = at_bottom
-                      | (offset_signed >= wait_limit + 33'sd1)
-                      | ((offset_signed == wait_limit) & fraction);
-    assign far_d      = knot_write ? far_next : far_now;
+    assign far_next   = !at_bottom
+                      & ((offset_signed >= wait_limit + 33'sd1)
+                         | ((offset_signed == wait_limit) & fraction));
+    assign far_d      = !below_window & (knot_write ? far_next : far_now);
 endmodule
