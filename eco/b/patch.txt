@@ -5,12 +5,14 @@
 # Round robin and issue
 # Every functional load of a pend_ready register reads eligible instead, that
 # is pend_ready & ~far_ahead, where far_ahead is wait_past & wait_clear. The
-# register's output is inverted, so its loads take ~pend_ready | far_ahead.
-# The scan chain keeps the register's output.
-rewire u_arbiter/pend_ready[0] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[0] B=u_arbiter/wait_past[0]&u_arbiter/wait_clear[0]
-rewire u_arbiter/pend_ready[1] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[1] B=u_arbiter/wait_past[1]&u_arbiter/wait_clear[1]
-rewire u_arbiter/pend_ready[2] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[2] B=u_arbiter/wait_past[2]&u_arbiter/wait_clear[2]
-rewire u_arbiter/pend_ready[3] QN OR2x2_ASAP7_75t_R A=~u_arbiter/pend_ready[3] B=u_arbiter/wait_past[3]&u_arbiter/wait_clear[3]
+# register's output is inverted, so its loads take ~pend_ready | far_ahead,
+# which one OAI21 forms from the inverted outputs of the wait registers. The
+# inverter that this needs lies on pend_ready's side, whose leaf is about
+# 35 ps earlier. The scan chain keeps the register's output.
+rewire u_arbiter/pend_ready[0] QN OAI21x1_ASAP7_75t_R A1=~u_arbiter/wait_past[0] A2=~u_arbiter/wait_clear[0] B=u_arbiter/pend_ready[0]
+rewire u_arbiter/pend_ready[1] QN OAI21x1_ASAP7_75t_R A1=~u_arbiter/wait_past[1] A2=~u_arbiter/wait_clear[1] B=u_arbiter/pend_ready[1]
+rewire u_arbiter/pend_ready[2] QN OAI21x1_ASAP7_75t_R A1=~u_arbiter/wait_past[2] A2=~u_arbiter/wait_clear[2] B=u_arbiter/pend_ready[2]
+rewire u_arbiter/pend_ready[3] QN OAI21x1_ASAP7_75t_R A1=~u_arbiter/wait_past[3] A2=~u_arbiter/wait_clear[3] B=u_arbiter/pend_ready[3]
 
 # Clock leaves
 # The wait registers check the same request segment as the past_newest
