@@ -295,7 +295,8 @@ lint:
 # with a count of passed and failed targets.
 CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
              check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x \
-             ci-spline ci-release-runs ci-extraction-source ci-eco-patch prove-eco-b-wait
+             ci-spline ci-release-runs ci-extraction-source ci-eco-patch prove-eco-b-wait \
+             test-eco-b-wait bench-eco-b
 
 .PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
 
