@@ -331,9 +331,10 @@ is covered as listed.
 6  Pose-request path after layout
 -----------------------------------
 
-The two cases below were found in the top's pose-request path after the
-design had been laid out and signed off. Both were mended in the RTL of the
-top and of ECO b's patch, and the top was laid out again.
+The cases below were found in the top's pose-request path after the design
+had been laid out and signed off. P1 and P2 were mended in the RTL of the top
+and of ECO b's patch, and the top was laid out again. P3 lies in ECO b's change
+alone, which was mended in its patch and applied again to the frozen top.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +372,16 @@ top and of ECO b's patch, and the top was laid out again.
        in the holding register gives once written, and the issue cycle
        takes that result after a write (Narew-RIP Specification, section 5).
      - ``knot_phases``, and ``workload`` with a knot in each round of groups
+   * - P3
+     - ECO b at K = 31 with a full store (knots B to B + 299): a request in
+       segment NEWEST + 1 or NEWEST + 2 with any of the K low bits of t set
+       waits and sets ``KNOT_WAIT``, and still waits after its own segment's
+       knot and every later one, so its partition takes no further point
+       until a reset. The window is NEWEST + 1 to NEWEST + 2 at K = 31, and
+       the wait placed the request in it again after each knot write.
+     - Serious
+     - A knot written while the request is the window's lowest segment ends
+       its wait for as long as it is pending (Narew-RIP Specification, section
+       12.3). At K = 31 that knot is the request's own segment.
+     - ``wait_k31`` in the ECO-b, -bc, -ab and -abc lists, and
+       ``test-eco-b-wait`` at K = 1 to 31

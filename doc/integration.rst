@@ -303,7 +303,7 @@ of ``FLAGS`` reads 0 in the base top and also in ECO b until a request waits.
 
 Under ECO b a waiting request holds the pose of its group. The partition then
 stops taking points once its FIFO is full and resumes when the covering knot is
-stored, while the other partitions are still served. The wait is avoided when
+stored, at every K, while the other partitions are still served. The wait is avoided when
 the newest knot lies no more than one knot interval before the timestamps of
 the groups. A waiting request keeps its reference pose in use, so a
 ``REF_COMMIT`` to that pose is accepted and then held, and node 2 answers retry

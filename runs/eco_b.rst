@@ -298,15 +298,7 @@ and its ECO stage:
 ``make synth-eco-b-logic`` puts the new logic alone at 1,437 cells; the
 patch copies 1,371 and reads 612 base nets.
 
-The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
-from the DEFs of t8 and eb21 in run m7) shows the centre of the top between
-the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,398
-of the 2,316 added cells that lie there in red, the removed ones in blue and
-the frozen cells in grey.
-
-.. image:: rip_top_eco_b.png
-   :width: 700
-   :alt: added ECO-b cells in red, over the arbiter between the knot SRAMs
+The picture of eb21 was replaced by that of eb25 (section 7).
 
 The first sign-off run of eb21 (run m7) failed only its ``frozen`` check: the
 repair stage's own legalization had moved the base cell ``u_arbiter/_4438_``
@@ -316,3 +308,108 @@ cells, taken before the repair stage, read 0. Commit c536cac locks them
 before the repair. The repair stage alone ran again, added 89 cells where it
 had added 87, left the cell in place, and ended at +6.23 ps setup and +9.23 ps
 hold in the router's timing; the figures above are that run's.
+
+7  The wait at K = 31, layouts eb22 to eb25
+===========================================
+
+At K = 31 the window of the Narew-RIP Interface Specification, section 7.1,
+holds only NEWEST + 1 and NEWEST + 2. The ECO-b top of eb21 placed a pending
+request in that window again in every cycle, so a request in segment
+NEWEST + 1 or NEWEST + 2 with any of the K low bits of t set was placed one
+or two segments past the new NEWEST after each knot write, and waited until a
+reset, with its partition's FIFO full. At K of 30 and less the window reaches
+NEWEST - 1, where the equal compares release the request.
+
+The mend (commit 8adb663) adds one register a sensor, ``below_window``. A
+knot written while the request is at offset 0, the window's lowest segment,
+sets it, and it is cleared when the next request is taken. ``wait_clear`` is
+low in the cycle of that write and while the register is set. At K = 31 that
+knot is the request's own segment, and at smaller K the request is then below
+NEWEST - 1 and would otherwise have waited from the window's top. The
+Narew-RIP Specification, section 12.3, states the rule. The wait identity
+takes ``below_window`` as a free input on both sides; ``make prove-eco-b-wait``
+reads EQUIVALENT (3.0 s), and NOT-EQUIVALENT against the first form as it
+stood before the mend.
+
+Two checks were added, each seen to fail before the mend. The ``wait_k31``
+case of the ECO-b, -bc, -ab and -abc lists sends 300 knots at K = 31, a
+request in segment NEWEST + 1 and then one in NEWEST + 2, each one tick past
+its segment, and the covering knots one at a time; before the mend the
+chained ECO-b run of each list failed with 16 errors (``node 0 STATUS of K
+31, NEWEST + 1 and one tick after knot NEWEST + 1 (address 08) reads 0020,
+expected 0000``), and after it all twelve runs of each list pass.
+``make test-eco-b-wait`` drives the patched arbiter alone at K = 1 to 31 with
+990 requests at both ends of the window, writes five knots one at a time, and
+checks ``req_valid`` and ``knot_wait_set`` after each against the rule with
+n' placed once; it read 3,197 errors before the mend (71 at K = 31) and passes
+after it, in about a second.
+
+The table gives each layout of the mended patch on top layout t8, in the
+router's timing: after routing, and after the repair stage.
+
+=====  =============================================================  ======  ==========  ==========
+Run    Change                                                         Copied  Routed      Repaired
+                                                                      cells   (ps)        (ps)
+=====  =============================================================  ======  ==========  ==========
+eb22   ``below_window`` on the leaves of ``past_newest``              1,373   -19.9       -16.6
+eb23   eb22 with ``below_window`` on the leaf of ``input_valid[0]``   1,373   -34.4       -32.3
+eb24   eb22, repair stage at a lower price of area (trial)            1,373   -19.9       -14.9
+eb25   eb22 with ``eligible`` formed by one OAI21                     1,373   -10.8       +11.1
+=====  =============================================================  ======  ==========  ==========
+
+On eb22 the worst path ran from ``wait_clear[1]`` through the round robin and
+the issue to ``window_base[30]``. The new part took 210 ps from the clock:
+the register's inverted output, a buffer, an OR2 of the two wait registers, a
+buffer, an inverter and the rewired OR2 with ``pend_ready``, each hop over
+9 to 13 fF of wire. The logic behind the wait registers is that of eb21, and
+the extra registers and gates changed only the placement. eb23 tested whether
+the extra loads on the ``past_newest`` leaves had made the launch later: the
+leaves read the same latency (780 to 789 ps at SS against 755 ps on the base
+top, with 32 to 35 loads), the placement came out worse, and the form was
+dropped. On eb24 the router's repair stage had stopped with area not short
+(``RSZ-9933``); at a lower price of area it added 206 buffers and gained
+1.6 ps, and the trial was dropped.
+
+eb25 (commit 2a69a23) forms the inverted ``eligible`` term, ``~pend_ready |
+far_ahead``, in one OAI21 from the two wait registers' inverted outputs and
+``pend_ready``. The inverter that ``pend_ready`` then needs lies on that
+register's side, whose leaf is about 35 ps earlier than the wait registers'.
+The patch of eb25:
+
+::
+
+   rewired nets      4
+   rewired loads     13
+   new registers     22
+   endpoints compared 7818
+   endpoints changed 1
+   copied cells      1373
+   base nets read    615
+   shared D inputs   4
+   proven reuse      8 (58 pairs proven, 6 refuted, 2 checker runs)
+   check             8192 new patterns, 0 endpoints differ
+
+and its ECO stage:
+
+::
+
+   eco: eco_b, 1395 cells and 1395 nets added, 36 pins reconnected
+   eco: 10 cells swept
+   eco: repair added 828 cells
+   eco: eco_b, cells added 2223, removed 10, resized 0, moved 0 of 40104 (0.00%)
+   eco_repair: routed ECO, before the repair
+   worst slack max -10.84
+   worst slack min 9.28
+   eco_repair: after the repair, routed
+   worst slack max 11.12
+   worst slack min 9.28
+
+The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
+from the DEFs of t8 and eb25 in run m8) shows the centre of the top between
+the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,365
+of the 2,223 added cells that lie there in red, the removed ones in blue and
+the frozen cells in grey.
+
+.. image:: rip_top_eco_b.png
+   :width: 700
+   :alt: added ECO-b cells in red, over the arbiter between the knot SRAMs
