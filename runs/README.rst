@@ -97,6 +97,11 @@ eb20    rip_top     ECO b on t8, NEWEST compares      -69.8      n/a        n/a 
 eb21    rip_top     ECO b on t8, two registers        +6.2       n/a        +9.2       n/a       n/a     n/a          1765de6
 ts6     rip_top     whole sign-off on t8, FAIL [25]   +40.4      0          +4.8       n/a       0       n/a          ee410fa
 m7      tops        eight tops on t8, record [26]     +15.4      0          +2.30      n/a       0       n/a          c536cac
+eb22    rip_top     ECO b mended, OR2 form            -16.6      n/a        +9.3       n/a       n/a     n/a          54ab2a8 [27]
+eb23    rip_top     eb22, below_window moved          -32.3      n/a        +9.2       n/a       n/a     n/a          54ab2a8 [27]
+eb24    rip_top     eb22, repair at lower area price  -14.9      n/a        +9.3       n/a       n/a     n/a          54ab2a8 [27]
+eb25    rip_top     ECO b mended, one OAI21           +11.1      n/a        +9.3       n/a       n/a     n/a          2a69a23
+m8      tops        four ECO-b tops, record [28]      +22.3      0          +4.05      n/a       0       n/a          ccd3554
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -142,6 +147,11 @@ m6 (``make_signoff_m7.rst``).
 [26] The lowest setup is that of ``rip_top-eco_ab`` and the lowest hold that of
 ``rip_top-eco_ab``; the base top reads +40.4 ps and +4.82 ps. The base and ECO-a
 tops ran on ee410fa, the rest on c536cac (``make_signoff_m7.rst``).
+[27] Trials in a working tree after that commit (``eco_b.rst``, section 7);
+the WNS is the router's after routing and the repair stage. [28] The lowest
+hold is that of ``rip_top-eco_ab``; every ECO-b top reads +22.3 ps of setup.
+The partition's own run was made again in the same list, and a first
+sign-off of the ECO-b top failed only ``levels`` (``make_signoff_m8.rst``).
 
 2  Records
 ==========
@@ -159,7 +169,7 @@ tops ran on ee410fa, the rest on c536cac (``make_signoff_m7.rst``).
 * ``make_signoff_m2.rst``: make signoff from a clean checkout with the release bars, both levels PASS.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
-* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), and the forms of the wait on the mended top (eb10 to eb21).
+* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), the forms of the wait on the mended top (eb10 to eb21), and the wait mended at K = 31 (eb22 to eb25).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
@@ -173,6 +183,7 @@ tops ran on ee410fa, the rest on c536cac (``make_signoff_m7.rst``).
 * ``make_signoff_m6.rst``: the record run of the list on the new top, and what it left out.
 * ``rip_top_t8.rst``: the top laid out again for its own IR drop and for room beside the arbiter (t8-m5, t8-sk, t8), and ECO b on it.
 * ``make_signoff_m7.rst``: the record run of every top on layout t8 and their own checks.
+* ``make_signoff_m8.rst``: the record run of the four ECO-b tops on the mended wait (eb25) and their own checks.
 
 3  Release 1.0
 ==============
@@ -218,4 +229,3 @@ The whole run, with the 19 own checks and proofs, took 3 h 26 min. It changes
 only the ECO-b top against release 1.0; the base and ECO-a layouts are the
 same files. Run tsb2 gave the ECO-b verdict and figures earlier on the m3
 build. Release 1.0 (section 3) stays buildable from its commit.
-

@@ -404,6 +404,12 @@ and its ECO stage:
    worst slack max 11.12
    worst slack min 9.28
 
+Run m8 signed off eb25 and the tops built on it with ``--record``
+(``make_signoff_m8.rst``): +22.3 ps of setup and +4.31 ps of hold with the
+partitions' views, +22.14 ps flat at SS and +2.55 ps flat at FF, 2,223 cells
+added, 10 removed and none moved or resized by the command's ``frozen``
+check.
+
 The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
 from the DEFs of t8 and eb25 in run m8) shows the centre of the top between
 the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,365

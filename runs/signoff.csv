@@ -105,36 +105,36 @@ rip_top-eco_ab,bench_cycles,8157
 rip_top-eco_ab,bench_point_rate,1
 rip_top-eco_ab,bench_pose_latency,51
 rip_top-eco_ab,bench_stall_rate,0.054
-rip_top-eco_ab,cell_area_um2,5831.72
+rip_top-eco_ab,cell_area_um2,5811.3
 rip_top-eco_ab,core_area_um2,132597
 rip_top-eco_ab,die_area_um2,135000
 rip_top-eco_ab,excepted_endpoints,1496
 rip_top-eco_ab,exceptions,11
-rip_top-eco_ab,hold_slack_ns,0.002295
+rip_top-eco_ab,hold_slack_ns,0.00405
 rip_top-eco_ab,max_delays_ns,10.938
 rip_top-eco_ab,period_ns,0.938
-rip_top-eco_ab,power_mw,225.221
-rip_top-eco_ab,setup_slack_ns,0.015351
-rip_top-eco_ab,synth_cells,26686
-rip_top-eco_ab,timed_endpoints,27420
-rip_top-eco_ab,wire_length_um,592090
+rip_top-eco_ab,power_mw,225.233
+rip_top-eco_ab,setup_slack_ns,0.022279
+rip_top-eco_ab,synth_cells,26826
+rip_top-eco_ab,timed_endpoints,27436
+rip_top-eco_ab,wire_length_um,598769
 rip_top-eco_abc,bench_cycles,8157
 rip_top-eco_abc,bench_point_rate,1
 rip_top-eco_abc,bench_pose_latency,51
 rip_top-eco_abc,bench_stall_rate,0.054
-rip_top-eco_abc,cell_area_um2,5831.72
+rip_top-eco_abc,cell_area_um2,5811.3
 rip_top-eco_abc,core_area_um2,132597
 rip_top-eco_abc,die_area_um2,135000
 rip_top-eco_abc,excepted_endpoints,1496
 rip_top-eco_abc,exceptions,11
-rip_top-eco_abc,hold_slack_ns,0.002403
+rip_top-eco_abc,hold_slack_ns,0.004158
 rip_top-eco_abc,max_delays_ns,10.938
 rip_top-eco_abc,period_ns,0.938
-rip_top-eco_abc,power_mw,225.23
-rip_top-eco_abc,setup_slack_ns,0.015351
-rip_top-eco_abc,synth_cells,26686
-rip_top-eco_abc,timed_endpoints,27420
-rip_top-eco_abc,wire_length_um,592090
+rip_top-eco_abc,power_mw,225.241
+rip_top-eco_abc,setup_slack_ns,0.022279
+rip_top-eco_abc,synth_cells,26826
+rip_top-eco_abc,timed_endpoints,27436
+rip_top-eco_abc,wire_length_um,598769
 rip_top-eco_ac,bench_cycles,8157
 rip_top-eco_ac,bench_point_rate,1
 rip_top-eco_ac,bench_pose_latency,51
@@ -156,36 +156,36 @@ rip_top-eco_b,bench_cycles,8157
 rip_top-eco_b,bench_point_rate,1
 rip_top-eco_b,bench_pose_latency,51
 rip_top-eco_b,bench_stall_rate,0.054
-rip_top-eco_b,cell_area_um2,5831.72
+rip_top-eco_b,cell_area_um2,5811.3
 rip_top-eco_b,core_area_um2,132597
 rip_top-eco_b,die_area_um2,135000
 rip_top-eco_b,excepted_endpoints,1496
 rip_top-eco_b,exceptions,11
-rip_top-eco_b,hold_slack_ns,0.002557
+rip_top-eco_b,hold_slack_ns,0.004312
 rip_top-eco_b,max_delays_ns,10.938
 rip_top-eco_b,period_ns,0.938
-rip_top-eco_b,power_mw,225.193
-rip_top-eco_b,setup_slack_ns,0.015351
-rip_top-eco_b,synth_cells,26686
-rip_top-eco_b,timed_endpoints,27420
-rip_top-eco_b,wire_length_um,592090
+rip_top-eco_b,power_mw,225.205
+rip_top-eco_b,setup_slack_ns,0.022279
+rip_top-eco_b,synth_cells,26826
+rip_top-eco_b,timed_endpoints,27436
+rip_top-eco_b,wire_length_um,598769
 rip_top-eco_bc,bench_cycles,8157
 rip_top-eco_bc,bench_point_rate,1
 rip_top-eco_bc,bench_pose_latency,51
 rip_top-eco_bc,bench_stall_rate,0.054
-rip_top-eco_bc,cell_area_um2,5831.72
+rip_top-eco_bc,cell_area_um2,5811.3
 rip_top-eco_bc,core_area_um2,132597
 rip_top-eco_bc,die_area_um2,135000
 rip_top-eco_bc,excepted_endpoints,1496
 rip_top-eco_bc,exceptions,11
-rip_top-eco_bc,hold_slack_ns,0.002404
+rip_top-eco_bc,hold_slack_ns,0.004159
 rip_top-eco_bc,max_delays_ns,10.938
 rip_top-eco_bc,period_ns,0.938
-rip_top-eco_bc,power_mw,225.201
-rip_top-eco_bc,setup_slack_ns,0.015351
-rip_top-eco_bc,synth_cells,26686
-rip_top-eco_bc,timed_endpoints,27420
-rip_top-eco_bc,wire_length_um,592090
+rip_top-eco_bc,power_mw,225.213
+rip_top-eco_bc,setup_slack_ns,0.022279
+rip_top-eco_bc,synth_cells,26826
+rip_top-eco_bc,timed_endpoints,27436
+rip_top-eco_bc,wire_length_um,598769
 rip_top-eco_c,bench_cycles,8157
 rip_top-eco_c,bench_point_rate,1
 rip_top-eco_c,bench_pose_latency,51
