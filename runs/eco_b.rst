@@ -389,7 +389,9 @@ The patch of eb25:
    proven reuse      8 (58 pairs proven, 6 refuted, 2 checker runs)
    check             8192 new patterns, 0 endpoints differ
 
-and its ECO stage:
+``make synth-eco-b-logic`` puts the mended logic alone at 1,448 cells
+(1,437 for eb21); the patch copies 1,373 and reads 615 base nets. Its ECO
+stage:
 
 ::
 
