@@ -403,10 +403,13 @@ The block relies on the user for the following rules.
   partition is enabled, except between the end of a readout and the first point
   of the next frame.
 * Do not write the top ``CTRL``, ``KNOT_BASE_LO`` or ``KNOT_BASE_HI`` while
-  knots are being sent or pose requests are pending. K must be 1 to 31.
-* For K of 25 and more, send no request older than 2\ :sup:`32 - K` - 3
-  segments below the newest knot. Its timestamp then names a newer segment of
-  the window (Narew-RIP Interface Specification, section 7.1).
+  knots are being sent or while a partition holds a group whose pose has not
+  been sent. K must be 1 to 31.
+* For K of 25 and more, send no group whose timestamp is older than
+  2\ :sup:`32 - K` - 3 segments below the newest knot when its header is
+  sent. Its timestamp then names a newer segment of the window (Narew-RIP
+  Interface Specification, section 7.1). Knots stored while the group waits
+  in its partition do not move it.
 * Do not commit a reference pose to the parity in use. The commit is held until
   the pose is free, and write and read frames to node 2 get retry meanwhile.
 * Do not send a header inside a group, and do not send point beats without a

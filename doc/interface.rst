@@ -396,7 +396,11 @@ lies at time s 2\ :sup:`K`. A request at timestamp t uses knots n' - 1 to
 n' + 2, with the segment n' and the position u given below. The timestamp
 gives n' only modulo 2\ :sup:`32 - K`, so n' is placed in the store's 32-bit
 numbering as the one segment with that residue inside a window of
-2\ :sup:`32 - K` segments that ends at NEWEST + E.
+2\ :sup:`32 - K` segments that ends at NEWEST + E. NEWEST here is its value in
+the cycle after the one in which the header beat is taken at ``ptN``. The top
+watches each point stream for this. n' then stays as placed, however many
+knots are stored while the request is held in the deferred-request register or
+pending at the arbiter.
 
 ::
 
@@ -426,8 +430,12 @@ K             Window of n'                                      Usable segments 
 
 With USABLE = min(COUNT, 255) and OLDEST = NEWEST - USABLE + 1, a request is
 handled as follows at issue, from the registered state of the store in the
-cycle of issue. The conditions compare offsets from NEWEST, which the window
-bounds, so they hold across the wrap of the 32-bit numbering.
+cycle of issue. A request placed at n' is therefore handled at that segment
+whenever it issues. A request whose knots were stored after its header is
+evaluated from them, and one that has fallen below OLDEST meanwhile is clamped.
+The conditions compare n' - NEWEST as a 32-bit two's-complement difference, so
+they hold across the wrap of the numbering while fewer than 2\ :sup:`30`
+knots are stored during one request's hold.
 
 ===========================  ========================  ==========  ===================
 Condition                    Action                    u'          Flag

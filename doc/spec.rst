@@ -931,13 +931,13 @@ n' - NEWEST >= 2, or n' - NEWEST = 1 with any of the K low bits of t set, and
 it sets the sticky flag ``KNOT_WAIT`` when it starts to wait. A request whose
 four knots are usable is therefore never held.
 
-While a request is pending, n' is placed again in every cycle with the current
-NEWEST. A knot written while n' is the lowest segment of the window leaves n'
-below the window, and from then on the request does not wait while it stays
-pending. At K = 31 the window holds only NEWEST + 1 and NEWEST + 2, and that
-knot is knot n' itself. At every K from 1 to 31 a waiting request therefore
-resumes once knot n' is stored, or knot n' - 1 when none of the K low bits of t
-is set, and the base rules then clamp and evaluate it.
+The wait compares n' with the NEWEST of the cycle being checked, and n' stays
+as it was placed when the header was taken, whatever knots are stored while the
+request is held in its partition or pending at the arbiter. At every K from 1
+to 31 a waiting request therefore resumes once knot n' is stored, or knot
+n' - 1 when none of the K low bits of t is set, and the base rules then clamp
+and evaluate it. A request whose header was taken while it was within one
+interval of the newest knot never waits.
 
 A waiting request is passed over by the round-robin, and the other partitions
 are still served. All other requests follow the base rules, clamping included.
