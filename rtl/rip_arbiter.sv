@@ -7,6 +7,11 @@ module rip_arbiter (
     input  logic             rst_n,
     input  logic             scan_en,
 
+    input  logic [3:0]       pt_valid,
+    input  logic [3:0]       pt_ready,
+    input  logic [3:0]       pt_last,
+    input  logic [3:0]       pt_header,
+
     input  logic [3:0]       preq_valid,
     input  logic [3:0][31:0] preq_time,
     input  logic [3:0]       preq_frame,
@@ -16,6 +21,7 @@ module rip_arbiter (
     input  logic [7:0]       span_last,
     input  logic [7:0]       span_first,
     input  logic [31:0]      newest_next,
+    input  logic [31:0]      newest,
     input  logic [8:0]       count,
     input  logic             knot_write,
 
@@ -30,6 +36,64 @@ module rip_arbiter (
     output logic [7:0]       request_in_use,
     output logic [3:0]       sensor_frame
 );
+
+    // ------------------------------------------------------------------------
+    // Header watch
+    // ------------------------------------------------------------------------
+
+    // Each point stream is followed at the pins as the partition's ingress
+    // takes it, so that a request is placed against the knots stored when its
+    // header was taken, not when the partition sends it. The partition's core
+    // reset ends in the same cycle as this one.
+    logic [3:0]       watch_taken;
+    logic [3:0]       watch_last;
+    logic [3:0]       watch_header;
+    logic [3:0]       expect_header;
+    logic [3:0]       header_taken;
+    logic [3:0][31:0] header_base;
+    logic [31:0]      window_base;
+
+    always_ff @(posedge clk) begin
+        watch_last   <= pt_last;
+        watch_header <= pt_header;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            watch_taken <= 4'd0;
+        end else begin
+            watch_taken <= pt_valid & pt_ready;
+        end
+    end
+
+    for (genvar sensor = 0; sensor < 4; sensor++) begin : g_watch
+        logic header_clk;
+
+        assign header_taken[sensor] = watch_taken[sensor] & expect_header[sensor]
+                                    & watch_header[sensor] & !watch_last[sensor];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                expect_header[sensor] <= 1'b1;
+            end else if (watch_taken[sensor]) begin
+                expect_header[sensor] <= expect_header[sensor] ? !header_taken[sensor] : watch_last[sensor];
+            end
+        end
+
+        // The request of this header reaches the input register two cycles
+        // later at the earliest, and the next header is taken no earlier
+        // than that cycle, so one register per stream holds the base.
+        rip_clock_gate u_header_gate (
+            .clk     (clk),
+            .enable  (header_taken[sensor]),
+            .scan_en (scan_en),
+            .gclk    (header_clk)
+        );
+
+        always_ff @(posedge header_clk) begin
+            header_base[sensor] <= window_base;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Request input registers
@@ -71,12 +135,20 @@ module rip_arbiter (
 
     assign issue = req_valid & req_ready;
 
-    // Segment n = t >> K and fraction u = top 16 of the K low bits, left-aligned
+    logic [31:0] window_mask;
+
+    // Segment n = t >> K is placed as n' in the window of its header's base,
+    // and u is the top 16 of the K low bits, left-aligned.
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_pending
         logic        pend_clk;
+        logic [31:0] input_seg;
+        logic [31:0] input_offset;
         logic [31:0] seg_value;
         logic [15:0] u_value;
         logic        frame_value;
+
+        assign input_seg    = input_time[sensor] >> knot_shift;
+        assign input_offset = (input_seg - header_base[sensor]) & window_mask;
 
         rip_clock_gate u_pend_gate (
             .clk     (clk),
@@ -86,7 +158,7 @@ module rip_arbiter (
         );
 
         always_ff @(posedge pend_clk) begin
-            seg_value   <= input_time[sensor] >> knot_shift;
+            seg_value   <= header_base[sensor] + input_offset;
             u_value     <= 16'({input_time[sensor], 16'd0} >> knot_shift);
             frame_value <= input_frame[sensor];
         end
@@ -164,10 +236,8 @@ module rip_arbiter (
     // A timestamp gives its segment n modulo 2^(32 - K). It is placed in the
     // window of 2^(32 - K) segments from NEWEST - back to NEWEST - back +
     // 2^(32 - K) - 1, with back = 2^(31 - K) for K up to 23 and 2^(32 - K) - 3
-    // above, and the checks below compare its offset in that window.
-    logic [31:0]        window_mask;
+    // above, taken in the cycle after its header.
     logic signed [32:0] window_back;
-    logic [31:0]        window_base;
 
     always_ff @(posedge clk) begin
         window_mask <= 32'hFFFF_FFFF >> knot_shift;
@@ -183,55 +253,46 @@ module rip_arbiter (
         window_base <= newest_next - 32'(window_back);
     end
 
-    // Offset limits. The second of each pair holds after the knot in the
-    // holding register is written, when NEWEST is one higher, the offset one
-    // lower and a request at offset 0 moves to the top of the window.
-    logic [8:0]         usable;
-    logic [8:0]         usable_next;
-    logic signed [32:0] newest_limit;
-    logic signed [32:0] oldest_limit;
-    logic signed [32:0] oldest_limit_next;
-
-    assign usable            = count[8] ? 9'd255 : count;
-    assign usable_next       = (count >= 9'd255) ? 9'd255 : count + 9'd1;
-    assign newest_limit      = window_back - 33'sd1;
-    assign oldest_limit      = window_back + 33'sd2 - 33'(usable);
-    assign oldest_limit_next = window_back + 33'sd3 - 33'(usable_next);
-
     // ------------------------------------------------------------------------
     // Span check
     // ------------------------------------------------------------------------
 
-    // n' + 2 > NEWEST is offset >= back - 1, and n' - 1 < OLDEST is
-    // offset < back + 2 - USABLE. A knot write in the cycle of the check
-    // selects the limits that hold after it, so the cycle after a write can
-    // issue.
-    logic [3:0]       past_newest;
-    logic [3:0]       before_oldest;
-    logic [3:0][7:0]  place_slot;
+    // With d = n' - NEWEST, n' + 2 > NEWEST is d >= -1, and n' - 1 < OLDEST
+    // is d < 2 - USABLE. A knot write in the cycle of the check selects the
+    // limits that hold after it, with NEWEST one higher, so the cycle after
+    // a write can issue. A write that restarts the store clears span_ready
+    // instead.
+    logic [8:0]         usable;
+    logic [8:0]         usable_next;
+    logic signed [32:0] oldest_limit;
+    logic signed [32:0] oldest_limit_next;
+    logic [3:0]         past_newest;
+    logic [3:0]         before_oldest;
+
+    assign usable            = count[8] ? 9'd255 : count;
+    assign usable_next       = (count >= 9'd255) ? 9'd255 : count + 9'd1;
+    assign oldest_limit      = 33'sd2 - 33'(usable);
+    assign oldest_limit_next = 33'sd3 - 33'(usable_next);
 
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_check
-        logic [31:0]        offset;
-        logic signed [32:0] offset_signed;
-        logic               at_bottom;
+        logic [31:0]        distance;
+        logic signed [32:0] distance_signed;
         logic               past_now;
         logic               past_next;
         logic               before_now;
         logic               before_next;
 
-        assign offset        = (pend_seg[sensor] - window_base) & window_mask;
-        assign offset_signed = $signed({1'b0, offset});
-        assign at_bottom     = offset == 32'd0;
+        assign distance        = pend_seg[sensor] - newest;
+        assign distance_signed = 33'($signed(distance));
 
-        assign past_now    = offset_signed >= newest_limit;
-        assign past_next   = at_bottom | (offset_signed >= window_back);
-        assign before_now  = offset_signed < oldest_limit;
-        assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
+        assign past_now    = distance_signed >= -33'sd1;
+        assign past_next   = distance_signed >= 33'sd0;
+        assign before_now  = distance_signed < oldest_limit;
+        assign before_next = distance_signed < oldest_limit_next;
 
         always_ff @(posedge clk) begin
             past_newest[sensor]   <= knot_write ? past_next : past_now;
             before_oldest[sensor] <= knot_write ? before_next : before_now;
-            place_slot[sensor]    <= window_base[7:0] + offset[7:0];
         end
     end
 
@@ -252,7 +313,7 @@ module rip_arbiter (
             req_seg = span_first;
             req_u   = 16'h0000;
         end else begin
-            req_seg = place_slot[grant];
+            req_seg = pend_seg[grant][7:0];
             req_u   = pend_u[grant];
         end
     end

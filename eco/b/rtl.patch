@@ -1,16 +1,8 @@
 diff --git a/rtl/rip_arbiter.sv b/rtl/rip_arbiter.sv
-index 70ae7f4..6cb73b2 100644
+index 23e84b9..23eb9ec 100644
 --- a/rtl/rip_arbiter.sv
 +++ b/rtl/rip_arbiter.sv
-@@ -16,6 +16,7 @@ module rip_arbiter (
-     input  logic [7:0]       span_last,
-     input  logic [7:0]       span_first,
-     input  logic [31:0]      newest_next,
-+    input  logic [31:0]      newest,
-     input  logic [8:0]       count,
-     input  logic             knot_write,
- 
-@@ -27,6 +28,7 @@ module rip_arbiter (
+@@ -33,6 +33,7 @@ module rip_arbiter (
      output logic [15:0]      req_u,
  
      output logic             clamp_old_set,
@@ -18,7 +10,7 @@ index 70ae7f4..6cb73b2 100644
      output logic [7:0]       request_in_use,
      output logic [3:0]       sensor_frame
  );
-@@ -66,6 +68,11 @@ module rip_arbiter (
+@@ -130,6 +131,10 @@ module rip_arbiter (
      logic [3:0][31:0] pend_seg;
      logic [3:0][15:0] pend_u;
      logic [3:0]       pend_frame;
@@ -26,19 +18,18 @@ index 70ae7f4..6cb73b2 100644
 +    logic [3:0]       far_ahead;
 +    logic [3:0]       wait_past;
 +    logic [3:0]       wait_clear;
-+    logic [3:0]       below_window;
      logic [1:0]       grant;
      logic             issue;
  
-@@ -77,6 +84,7 @@ module rip_arbiter (
+@@ -146,6 +151,7 @@ module rip_arbiter (
          logic [31:0] seg_value;
          logic [15:0] u_value;
          logic        frame_value;
 +        logic        fraction_value;
  
-         rip_clock_gate u_pend_gate (
-             .clk     (clk),
-@@ -91,9 +99,15 @@ module rip_arbiter (
+         assign input_seg    = input_time[sensor] >> knot_shift;
+         assign input_offset = (input_seg - header_base[sensor]) & window_mask;
+@@ -163,9 +169,15 @@ module rip_arbiter (
              frame_value <= input_frame[sensor];
          end
  
@@ -57,7 +48,7 @@ index 70ae7f4..6cb73b2 100644
  
          always_ff @(posedge clk) begin
              if (!rst_n) begin
-@@ -138,12 +152,16 @@ module rip_arbiter (
+@@ -210,12 +222,16 @@ module rip_arbiter (
      // Round robin
      // ------------------------------------------------------------------------
  
@@ -75,85 +66,55 @@ index 70ae7f4..6cb73b2 100644
                  grant = last_served + 2'(step) + 2'd1;
              end
          end
-@@ -183,6 +201,19 @@ module rip_arbiter (
-         window_base <= newest_next - 32'(window_back);
-     end
+@@ -274,6 +290,13 @@ module rip_arbiter (
+     assign oldest_limit      = 33'sd2 - 33'(usable);
+     assign oldest_limit_next = 33'sd3 - 33'(usable_next);
  
-+    // The wait's limits back - 1 to back + 2 as segments. window_base is
-+    // NEWEST - back, so offset back - 1 + i is segment NEWEST - 1 + i, except
-+    // in the cycle after CTRL changes K, while no request may be pending.
-+    // Only back - 1 and back can lie outside the window: at K = 31, where back
-+    // is -1.
++    // The wait's limits NEWEST - 1 to NEWEST + 2
 +    logic [3:0][31:0] limit_segment;
-+    logic [3:0]       limit_inside;
 +
 +    for (genvar limit = 0; limit < 4; limit++) begin : g_limit
 +        assign limit_segment[limit] = newest + 32'(limit) - 32'd1;
-+        assign limit_inside[limit]  = (limit >= 2) | !window_back[32];
 +    end
 +
-     // Offset limits. The second of each pair holds after the knot in the
-     // holding register is written, when NEWEST is one higher, the offset one
-     // lower and a request at offset 0 moves to the top of the window.
-@@ -218,6 +249,12 @@ module rip_arbiter (
+     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_check
+         logic [31:0]        distance;
+         logic signed [32:0] distance_signed;
+@@ -281,6 +304,10 @@ module rip_arbiter (
          logic               past_next;
          logic               before_now;
          logic               before_next;
 +        logic [3:0]         at_limit;
-+        logic               at_zero;
 +        logic               eq_low;
 +        logic               eq_mid;
 +        logic               eq_high;
-+        logic               wrap;
  
-         assign offset        = (pend_seg[sensor] - window_base) & window_mask;
-         assign offset_signed = $signed({1'b0, offset});
-@@ -228,19 +265,57 @@ module rip_arbiter (
-         assign before_now  = offset_signed < oldest_limit;
-         assign before_next = !at_bottom & (offset_signed < oldest_limit_next);
+         assign distance        = pend_seg[sensor] - newest;
+         assign distance_signed = 33'($signed(distance));
+@@ -290,18 +317,35 @@ module rip_arbiter (
+         assign before_now  = distance_signed < oldest_limit;
+         assign before_next = distance_signed < oldest_limit_next;
  
-+        // t more than one interval past NEWEST is n' - NEWEST >= 2, or
-+        // n' - NEWEST = 1 with a nonzero fraction: offset >= back + 2, or
-+        // offset = back + 1 with a fraction, each one higher after a write.
-+        // That is the span check's compare (offset >= back - 1, or >= back
-+        // after a write) less the three offsets just above its limit, the
++        // t more than one interval past NEWEST is d >= 2, or d = 1 with a
++        // nonzero fraction, each one higher after a write. That is the span
++        // check's compare less the three distances just above its limit, the
 +        // third only without a fraction. The compare is registered again as
-+        // wait_past, beside past_newest, and wait_clear holds that the offset
-+        // is none of the three. Offset back - 1 + i is the segment
-+        // NEWEST - 1 + i, so each equal compare takes the low 32 - K bits of
-+        // the request's segment against that segment, with no subtraction.
-+        //
-+        // A knot written while the request is at offset 0 leaves its segment
-+        // below the window, and the request waits no more while it is
-+        // pending. At K = 31 the window starts at NEWEST + 1, so that knot is
-+        // the request's own segment, which the window cannot reach.
++        // wait_past, and wait_clear holds that d is none of the three, each
++        // found by an equal compare of n' with NEWEST - 1 + i.
 +        for (genvar limit = 0; limit < 4; limit++) begin : g_equal
-+            assign at_limit[limit] = limit_inside[limit]
-+                                   & ~|((pend_seg[sensor] ^ limit_segment[limit]) & window_mask);
++            assign at_limit[limit] = pend_seg[sensor] == limit_segment[limit];
 +        end
-+        assign at_zero = ~|((pend_seg[sensor] ^ window_base) & window_mask);
 +
 +        assign eq_low  = knot_write ? at_limit[1] : at_limit[0];
 +        assign eq_mid  = knot_write ? at_limit[2] : at_limit[1];
 +        assign eq_high = knot_write ? at_limit[3] : at_limit[2];
-+        assign wrap    = knot_write & at_zero;
 +
          always_ff @(posedge clk) begin
              past_newest[sensor]   <= knot_write ? past_next : past_now;
              before_oldest[sensor] <= knot_write ? before_next : before_now;
 +            wait_past[sensor]     <= knot_write ? past_next : past_now;
-+            wait_clear[sensor]    <= !wrap & !below_window[sensor]
-+                                   & !(eq_low | eq_mid | (eq_high & !pend_fraction[sensor]));
-             place_slot[sensor]    <= window_base[7:0] + offset[7:0];
++            wait_clear[sensor]    <= !(eq_low | eq_mid | (eq_high & !pend_fraction[sensor]));
          end
-+
-+        always_ff @(posedge clk) begin
-+            if (!rst_n || input_valid[sensor]) begin
-+                below_window[sensor] <= 1'b0;
-+            end else if (wrap) begin
-+                below_window[sensor] <= 1'b1;
-+            end
-+        end
      end
  
 +    assign far_ahead = wait_past & wait_clear;
@@ -168,7 +129,7 @@ index 70ae7f4..6cb73b2 100644
      assign req_sensor = grant;
      assign req_frame  = pend_frame[grant];
  
-@@ -265,4 +340,27 @@ module rip_arbiter (
+@@ -326,4 +370,27 @@ module rip_arbiter (
          end
      end
  
@@ -197,7 +158,7 @@ index 70ae7f4..6cb73b2 100644
 +
  endmodule
 diff --git a/rtl/rip_top.sv b/rtl/rip_top.sv
-index 06cdc78..a1ab985 100644
+index c5c11e3..e496958 100644
 --- a/rtl/rip_top.sv
 +++ b/rtl/rip_top.sv
 @@ -284,6 +284,7 @@ module rip_top (
@@ -216,15 +177,7 @@ index 06cdc78..a1ab985 100644
          .sensor_frame     (sensor_frame),
          .pose_in_use      (request_in_use | spline_in_use),
          .ref_sel          (ref_sel),
-@@ -415,6 +417,7 @@ module rip_top (
-         .span_last      (span_last),
-         .span_first     (span_first),
-         .newest_next    (newest_next),
-+        .newest         (newest),
-         .count          (knot_count),
-         .knot_write     (knot_write),
-         .req_valid      (req_valid),
-@@ -424,6 +427,7 @@ module rip_top (
+@@ -429,6 +431,7 @@ module rip_top (
          .req_seg        (req_seg),
          .req_u          (req_u),
          .clamp_old_set  (clamp_old_set),
