@@ -12,15 +12,11 @@ module rip_eco_b_logic (
     input  logic [3:0][31:0]        input_time,
     input  logic [4:0]              knot_shift,
     input  logic [3:0][31:0]        pend_seg,
-    input  logic [31:0]             window_base,
-    input  logic [31:0]             window_mask,
-    input  logic signed [32:0]      window_back,
     input  logic [31:0]             newest,
     input  logic [3:0]              past_now,
     input  logic [3:0]              past_next,
     input  logic                    knot_write,
     input  logic [3:0]              pend_ready,
-    input  logic [3:0]              input_valid,
     input  logic                    span_ready,
 
     input  logic                    flags_write,
@@ -36,22 +32,16 @@ module rip_eco_b_logic (
     logic [3:0] far_ahead;
     logic [3:0] wait_past;
     logic [3:0] wait_clear;
-    logic [3:0] below_window;
 
-    // The limits back - 1 to back + 2 as segments, NEWEST - 1 to NEWEST + 2,
-    // and whether each lies inside the window
+    // The limits NEWEST - 1 to NEWEST + 2
     logic [3:0][31:0] limit_segment;
-    logic [3:0]       limit_inside;
 
     for (genvar limit = 0; limit < 4; limit++) begin : g_limit
         assign limit_segment[limit] = newest + 32'(limit) - 32'd1;
-        assign limit_inside[limit]  = (limit >= 2) | !window_back[32];
     end
 
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_wait
         logic [3:0] at_limit;
-        logic       at_zero;
-        logic       wrap;
         logic       eq_low;
         logic       eq_mid;
         logic       eq_high;
@@ -61,30 +51,17 @@ module rip_eco_b_logic (
         end
 
         for (genvar limit = 0; limit < 4; limit++) begin : g_equal
-            assign at_limit[limit] = limit_inside[limit]
-                                   & ~|((pend_seg[sensor] ^ limit_segment[limit]) & window_mask);
+            assign at_limit[limit] = pend_seg[sensor] == limit_segment[limit];
         end
-        assign at_zero = ~|((pend_seg[sensor] ^ window_base) & window_mask);
-        assign wrap    = knot_write & at_zero;
         assign eq_low  = knot_write ? at_limit[1] : at_limit[0];
         assign eq_mid  = knot_write ? at_limit[2] : at_limit[1];
         assign eq_high = knot_write ? at_limit[3] : at_limit[2];
 
         // The span check's compare, read from the base, and the three
-        // offsets just above its limit
+        // distances just above its limit
         always_ff @(posedge clk) begin
             wait_past[sensor]  <= knot_write ? past_next[sensor] : past_now[sensor];
-            wait_clear[sensor] <= !wrap & !below_window[sensor]
-                                & !(eq_low | eq_mid | (eq_high & !fraction[sensor]));
-        end
-
-        // Segment carried below the window by a knot write
-        always_ff @(posedge clk) begin
-            if (!rst_n || input_valid[sensor]) begin
-                below_window[sensor] <= 1'b0;
-            end else if (wrap) begin
-                below_window[sensor] <= 1'b1;
-            end
+            wait_clear[sensor] <= !(eq_low | eq_mid | (eq_high & !fraction[sensor]));
         end
     end
 

@@ -19,16 +19,12 @@ rewire u_arbiter/pend_ready[3] QN OAI21x1_ASAP7_75t_R A1=~u_arbiter/wait_past[3]
 # register, so each joins the leaf of its sensor's past_newest.
 clock u_arbiter/wait_past[0] u_arbiter/past_newest[0]
 clock u_arbiter/wait_clear[0] u_arbiter/past_newest[0]
-clock u_arbiter/below_window[0] u_arbiter/past_newest[0]
 clock u_arbiter/wait_past[1] u_arbiter/past_newest[1]
 clock u_arbiter/wait_clear[1] u_arbiter/past_newest[1]
-clock u_arbiter/below_window[1] u_arbiter/past_newest[1]
 clock u_arbiter/wait_past[2] u_arbiter/past_newest[2]
 clock u_arbiter/wait_clear[2] u_arbiter/past_newest[2]
-clock u_arbiter/below_window[2] u_arbiter/past_newest[2]
 clock u_arbiter/wait_past[3] u_arbiter/past_newest[3]
 clock u_arbiter/wait_clear[3] u_arbiter/past_newest[3]
-clock u_arbiter/below_window[3] u_arbiter/past_newest[3]
 
 # Shared inputs
 # wait_past takes the same input as past_newest, so it reads that register's
