@@ -244,8 +244,15 @@ class Patch:
             if driver is None:
                 continue
             table[value].append(net)
+        # A buffer's output carries its input's value later, so a net that no
+        # buffer drives is read first, and of those the one with fewest loads.
+        def order(net):
+            kind, instance, pin = self.base.driver[net]
+            buffered = kind == "cell" and re.match(r"(BUF|HB)", self.base.cells[instance][0]) is not None
+            return (buffered, len(self.base.loads.get(net, [])), net)
+
         for nets in table.values():
-            nets.sort(key=lambda net: (len(self.base.loads.get(net, [])), net))
+            nets.sort(key=order)
         return table
 
     def covered(self, keys):

@@ -90,6 +90,18 @@ class NetlistPatch(unittest.TestCase):
         self.assertIn("rewired loads     4", result.stdout)
         self.assertNotIn("eco_root {hold1}", edits)
 
+    def test_rewire_reads_register_before_hold_buffer(self):
+        # The hold buffer carries the register's value later, so the rewire
+        # gate must read the register's own output.
+        base = self.edit("base.v", "    .SE(scan_en),\n    .SI(pend0_n));",
+                         "    .SE(scan_en),\n    .SI(chain_hold));\n"
+                         " BUFx2_ASAP7_75t_L hold1 (.A(pend0_n),\n    .Y(chain_hold));")
+        base = base.replace(" wire rdata3_n;\n", " wire rdata3_n;\n wire chain_hold;\n")
+        result, edits = self.run_patch(base=base)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("[eco_leaf {u_arbiter/pend[0]$_DFF_P_} QN]", edits)
+        self.assertNotIn("[eco_leaf {hold1} Y]", edits)
+
     def test_rare_net_is_copied(self):
         # Both netlists drive flag from the AND of twenty inputs, and in the
         # new one stop[0] also needs twenty inputs with the last inverted. Both
