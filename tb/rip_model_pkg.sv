@@ -84,32 +84,48 @@ package rip_model_pkg;
     return window_end - longint'(below_end);
   endfunction
 
-  // later revision: a request more than one knot interval past the newest knot waits
-  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
-                                         input logic [31:0] newest);
-    longint      offset;
-    logic [31:0] fraction;
-    offset = model_seg_offset(t, k_shift, newest);
+  // n' placed from NEWEST as it stood in the cycle after the header
+  function automatic logic [31:0] model_place(input logic [31:0] t, input int unsigned k_shift,
+                                              input logic [31:0] newest);
+    return newest + 32'(model_seg_offset(t, k_shift, newest));
+  endfunction
+
+  // later revision: a request placed at n' waits while it is more than one
+  // knot interval past the newest knot
+  function automatic bit model_placed_wait(input logic [31:0] t, input int unsigned k_shift,
+                                           input logic [31:0] placed, input logic [31:0] newest);
+    logic signed [31:0] offset;
+    logic [31:0]        fraction;
+    offset = placed - newest;
     fraction = t & ~(32'hFFFF_FFFF << k_shift);
     return offset >= 2 || (offset == 1 && fraction != 0);
   endfunction
 
-  // Segments are returned in the store's 32-bit numbering, so seg mod 256 is
-  // the knot store slot for every K.
-  function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
-                                      input logic [31:0] newest, input int unsigned count,
-                                      output bit wait_knots, output logic [31:0] seg,
-                                      output logic [15:0] u, output bit clamp_old);
-    longint      offset;
-    longint      usable;
-    logic [31:0] oldest;
+  function automatic bit model_knot_wait(input logic [31:0] t, input int unsigned k_shift,
+                                         input logic [31:0] newest);
+    return model_placed_wait(t, k_shift, model_place(t, k_shift, newest), newest);
+  endfunction
 
-    offset = model_seg_offset(t, k_shift, newest);
+  // Span check and clamp at issue of a request placed at n'. The offset
+  // n' - NEWEST is a 32-bit two's-complement difference, and segments are
+  // returned in the store's numbering, so seg mod 256 is the slot.
+  function automatic void model_span(input logic [31:0] t, input int unsigned k_shift,
+                                     input logic [31:0] placed, input logic [31:0] newest,
+                                     input int unsigned count, output bit wait_knots,
+                                     output logic [31:0] seg, output logic [15:0] u,
+                                     output bit clamp_old);
+    logic signed [31:0] difference;
+    longint             offset;
+    longint             usable;
+    logic [31:0]        oldest;
+
+    difference = placed - newest;
+    offset = longint'(difference);
     usable = (count < 255) ? count : 255;
     oldest = newest - 32'(usable) + 1;
     wait_knots = (count < 4);
     clamp_old = 0;
-    seg = newest + 32'(offset);
+    seg = placed;
     u = model_u(t, k_shift);
 
     if (wait_knots)
@@ -124,6 +140,14 @@ package rip_model_pkg;
       u = 16'h0000;
       clamp_old = 1;
     end
+  endfunction
+
+  // a request placed with the same NEWEST as it is checked against
+  function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
+                                      input logic [31:0] newest, input int unsigned count,
+                                      output bit wait_knots, output logic [31:0] seg,
+                                      output logic [15:0] u, output bit clamp_old);
+    model_span(t, k_shift, model_place(t, k_shift, newest), newest, count, wait_knots, seg, u, clamp_old);
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -21,6 +21,10 @@ module rip_tb;
   localparam real TWO_PI         = 6.283185307179586;
   localparam real WATCHDOG_NS    = 2.0e6;
 
+  // NEWEST can move this many cycles after a knot's last beat: input and
+  // holding registers, and a write held off by one read burst.
+  localparam int  NEWEST_LAG     = 16;
+
   localparam int  TOP_NODE       = 2;
 
   localparam logic [1:0] CMD_WRITE = 2'b01;
@@ -211,8 +215,8 @@ module rip_tb;
   pose_t       ref_stage;
   bit          commit_held = 0;
 
-  // partitions
-  logic [64:0]    ing_queue [4][$];
+  // partitions, with n' kept beside each header
+  logic [96:0]    ing_queue [4][$];
   bit             ing_in_group [4];
   bit             ing_parity [4];
   bit             grp_live [4];
@@ -274,6 +278,10 @@ module rip_tb;
   int          kn_accepted = 0;
   longint      kn_first_after_reset = -1;
   longint      kn_last_beat_cycle = -1;
+
+  // knots stored lately, each with NEWEST before it
+  longint      knot_stored_at [$];
+  logic [31:0] knot_newest_before [$];
 
   // ----------------------------------------------------------------------------
   // Image streams
@@ -416,6 +424,8 @@ module rip_tb;
       discarded_knots = 0;
       knot_beat_index = 0;
       knot_discarding = 0;
+      knot_stored_at.delete();
+      knot_newest_before.delete();
       ref_stage = identity_pose();
       commit_held = 0;
       for (int s = 0; s < 4; s++) begin
@@ -464,6 +474,8 @@ module rip_tb;
         return;
       end
       knot_store[segment[7:0]] = '{quat: knot_beats[0], delta: knot_beats[1], pos: knot_beats[2]};
+      knot_stored_at.push_back(cycle);
+      knot_newest_before.push_back(knot_newest);
       knot_newest = segment;
       if (diff != 0) begin
         knot_count = 1;
@@ -498,18 +510,44 @@ module rip_tb;
       for (int s = 0; s < 4; s++) process_ingress(s);
     endfunction
 
-    function automatic bit request_pose(input int s, input logic [31:0] t, input bit parity,
-                                        input logic [31:0] newest, input int count,
-                                        output pose_t pose, output bit clamp_old);
+    function automatic bit request_placed(input int s, input logic [31:0] t, input logic [31:0] placed,
+                                          input bit parity, input logic [31:0] newest, input int count,
+                                          output pose_t pose, output bit clamp_old);
       bit          wait_knots;
       logic [31:0] segment;
       logic [15:0] u;
       knot_t       knots [4];
-      model_clamp(t, k_shift, newest, count, wait_knots, segment, u, clamp_old);
+      model_span(t, k_shift, placed, newest, count, wait_knots, segment, u, clamp_old);
       if (wait_knots) return 0;
       for (int k = 0; k < 4; k++) knots[k] = knot_store[8'(segment - 1 + k)];
       pose = model_pose(knots, u, ref_pose[s][parity]);
       return 1;
+    endfunction
+
+    // a request placed from the same store as it is checked against
+    function automatic bit request_pose(input int s, input logic [31:0] t, input bit parity,
+                                        input logic [31:0] newest, input int count,
+                                        output pose_t pose, output bit clamp_old);
+      return request_placed(s, t, model_place(t, k_shift, newest), parity, newest, count, pose, clamp_old);
+    endfunction
+
+    // n' from NEWEST in the cycle after the header. A knot whose last beat
+    // came up to NEWEST_LAG cycles before may or may not be in it, so the
+    // stimulus must not let such a knot move n'.
+    function automatic logic [31:0] place_header(input int s, input logic [31:0] t);
+      logic [31:0] placed = model_place(t, k_shift, knot_newest);
+      logic [31:0] other;
+      while (knot_stored_at.size() > 0 && knot_stored_at[0] < cycle - NEWEST_LAG) begin
+        void'(knot_stored_at.pop_front());
+        void'(knot_newest_before.pop_front());
+      end
+      foreach (knot_stored_at[i]) begin
+        other = model_place(t, k_shift, knot_newest_before[i]);
+        if (other != placed)
+          fail($sformatf("partition %0d: header t %h taken %0d cycles after a knot's last beat, n' %h or %h", s, t,
+                         cycle - knot_stored_at[i], other, placed));
+      end
+      return placed;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -552,9 +590,11 @@ module rip_tb;
       last_frame[s] = ing_parity[s];
     endfunction
 
+    // A header is placed when it is taken and checked after the knots taken
+    // up to the same cycle, which are stored before its request can issue.
     function automatic void process_ingress(input int s);
       while (ing_queue[s].size() > 0) begin
-        logic [64:0] beat = ing_queue[s][0];
+        logic [96:0] beat = ing_queue[s][0];
         if (!ing_in_group[s]) begin
           if (!beat[63]) begin
             discarded_beats[s] = sat_count(discarded_beats[s] + 1);
@@ -563,7 +603,8 @@ module rip_tb;
           end else begin
             pose_t pose;
             bit    clamp_old;
-            if (!request_pose(s, beat[31:0], ing_parity[s], knot_newest, knot_count, pose, clamp_old)) break;
+            if (!request_placed(s, beat[31:0], beat[96:65], ing_parity[s], knot_newest, knot_count, pose,
+                                clamp_old)) break;
             if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
             start_group(s, beat[63:0], pose);
             if (race_armed[s]) begin
@@ -599,8 +640,10 @@ module rip_tb;
             rate_beats[s]++;
             if (pt_tlast[s] && pt_tdata[s][63] && pt_tdata[s][33]) rate_last[s] = cycle;
           end
-          ing_queue[s].push_back({pt_tlast[s], pt_tdata[s]});
-          process_ingress(s);
+          if (pt_tdata[s][63] && !pt_tlast[s])
+            ing_queue[s].push_back({place_header(s, pt_tdata[s][31:0]), pt_tlast[s], pt_tdata[s]});
+          else
+            ing_queue[s].push_back({32'h0, pt_tlast[s], pt_tdata[s]});
         end
       end else if (pt_tvalid[s]) begin
         if (rate_window[s] && rate_last[s] < 0) ready_low_cycles[s]++;
@@ -3096,6 +3139,7 @@ module rip_tb;
     end
     for (int s = 0; s < 4; s++) bench.monitor_point_stream(s);
     bench.monitor_knot_stream();
+    for (int s = 0; s < 4; s++) bench.process_ingress(s);
     for (int s = 0; s < 4; s++) bench.monitor_image_stream(s);
     if (errors >= error_limit) bench.finish_run();
   end

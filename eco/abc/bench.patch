@@ -12,48 +12,25 @@ index db41ff8..a678b02 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
-index e04d5ae..2802a1a 100644
+index bd581d7..9e6ac7b 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -94,12 +94,21 @@ package rip_model_pkg;
-     return offset >= 2 || (offset == 1 && fraction != 0);
-   endfunction
- 
-+  // n' is the lowest segment of the window, which a knot write leaves below it
-+  function automatic bit model_window_bottom(input logic [31:0] t, input int unsigned k_shift,
-+                                             input logic [31:0] newest);
-+    longint window_end;
-+    window_end = (k_shift <= 23) ? (longint'(1) <<< (31 - k_shift)) - 1 : 2;
-+    return model_seg_offset(t, k_shift, newest) == window_end + 1 - (longint'(1) <<< (32 - k_shift));
-+  endfunction
-+
-   // Segments are returned in the store's 32-bit numbering, so seg mod 256 is
-   // the knot store slot for every K.
-   function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
-                                       input logic [31:0] newest, input int unsigned count,
-                                       output bit wait_knots, output logic [31:0] seg,
--                                      output logic [15:0] u, output bit clamp_old);
-+                                      output logic [15:0] u, output bit clamp_old,
-+                                      input bit below_window = 0);
-     longint      offset;
-     longint      usable;
-     logic [31:0] oldest;
-@@ -112,6 +121,10 @@ package rip_model_pkg;
-     seg = newest + 32'(offset);
+@@ -128,6 +128,10 @@ package rip_model_pkg;
+     seg = placed;
      u = model_u(t, k_shift);
  
 +    if (wait_knots)
 +      return;
 +
-+    wait_knots = !below_window && model_knot_wait(t, k_shift, newest);
++    wait_knots = model_placed_wait(t, k_shift, placed, newest);
      if (wait_knots)
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index d64c6fe..3c4199c 100644
+index 11be31a..956d6df 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -59,6 +59,7 @@ module rip_tb;
+@@ -63,6 +63,7 @@ module rip_tb;
    localparam logic [3:0] FLAG_CLAMP_OLD      = 4'b0001;
    localparam logic [3:0] FLAG_KNOT_GAP       = 4'b0010;
    localparam logic [3:0] FLAG_KNOT_DISCARDED = 4'b0100;
@@ -61,51 +38,25 @@ index d64c6fe..3c4199c 100644
  
    // ----------------------------------------------------------------------------
    // Device under test
-@@ -207,6 +208,11 @@ module rip_tb;
+@@ -211,6 +212,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
-+  // requests that have started to wait for a knot, and those that a knot
-+  // write has carried below the segment window
++  // requests that have started to wait for a knot
 +  bit          knot_waiting [4];
-+  bit          below_window [4];
 +
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -444,6 +450,8 @@ module rip_tb;
+@@ -454,6 +458,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
 +        knot_waiting[s] = 0;
-+        below_window[s] = 0;
        end
      endfunction
  
-@@ -465,6 +473,13 @@ module rip_tb;
-         return;
-       end
-       knot_store[segment[7:0]] = '{quat: knot_beats[0], delta: knot_beats[1], pos: knot_beats[2]};
-+
-+      // held requests at the window's bottom fall below it
-+      for (int s = 0; s < 4; s++)
-+        if (ing_queue[s].size() > 0 && !ing_in_group[s]
-+            && model_window_bottom(ing_queue[s][0][31:0], k_shift, knot_newest))
-+          below_window[s] = 1;
-+
-       knot_newest = segment;
-       if (diff != 0) begin
-         knot_count = 1;
-@@ -506,7 +521,7 @@ module rip_tb;
-       logic [31:0] segment;
-       logic [15:0] u;
-       knot_t       knots [4];
--      model_clamp(t, k_shift, newest, count, wait_knots, segment, u, clamp_old);
-+      model_clamp(t, k_shift, newest, count, wait_knots, segment, u, clamp_old, below_window[s]);
-       if (wait_knots) return 0;
-       for (int k = 0; k < 4; k++) knots[k] = knot_store[8'(segment - 1 + k)];
-       pose = model_pose(knots, u, ref_pose[s][parity]);
-@@ -546,6 +561,14 @@ module rip_tb;
+@@ -584,6 +589,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -120,21 +71,20 @@ index d64c6fe..3c4199c 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -564,7 +587,12 @@ module rip_tb;
-           end else begin
+@@ -605,7 +618,11 @@ module rip_tb;
              pose_t pose;
              bit    clamp_old;
--            if (!request_pose(s, beat[31:0], ing_parity[s], knot_newest, knot_count, pose, clamp_old)) break;
-+            if (!request_pose(s, beat[31:0], ing_parity[s], knot_newest, knot_count, pose, clamp_old)) begin
+             if (!request_placed(s, beat[31:0], beat[96:65], ing_parity[s], knot_newest, knot_count, pose,
+-                                clamp_old)) break;
++                                clamp_old)) begin
 +              note_knot_wait(s);
 +              break;
 +            end
 +            knot_waiting[s] = 0;
-+            below_window[s] = 0;
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1560,6 +1588,27 @@ module rip_tb;
+@@ -1603,6 +1620,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -162,7 +112,7 @@ index d64c6fe..3c4199c 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1595,6 +1644,7 @@ module rip_tb;
+@@ -1638,6 +1676,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -170,7 +120,7 @@ index d64c6fe..3c4199c 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1630,6 +1680,30 @@ module rip_tb;
+@@ -1673,6 +1712,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -201,7 +151,7 @@ index d64c6fe..3c4199c 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3461,6 +3535,542 @@ module rip_tb;
+@@ -3504,6 +3567,542 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -670,7 +620,7 @@ index d64c6fe..3c4199c 100644
 +      logic [31:0] t = ((newest + 32'(ahead)) << 31) | 32'd1;
 +      string       what = $sformatf("K 31, NEWEST + %0d and one tick", ahead);
 +      bit          wait_knots;
-+      logic [31:0] placed;
++      logic [31:0] segment;
 +      logic [15:0] u;
 +      bit          clamp_old;
 +
@@ -699,9 +649,9 @@ index d64c6fe..3c4199c 100644
 +      wait_streams(4'(1 << s), 2000);
 +
 +      // resumed under the base rules, clamped to NEWEST - 2 with u = 0xFFFF
-+      model_clamp(t, k_shift, knot_newest, knot_count, wait_knots, placed, u, clamp_old, 1'b1);
-+      if (wait_knots || placed != knot_newest - 32'd2 || u != 16'hFFFF || clamp_old)
-+        fail($sformatf("model takes %s to segment %h u %h, wait %b CLAMP_OLD %b", what, placed, u, wait_knots,
++      model_span(t, k_shift, newest + 32'(ahead), knot_newest, knot_count, wait_knots, segment, u, clamp_old);
++      if (wait_knots || segment != knot_newest - 32'd2 || u != 16'hFFFF || clamp_old)
++        fail($sformatf("model takes %s to segment %h u %h, wait %b CLAMP_OLD %b", what, segment, u, wait_knots,
 +                       clamp_old));
 +
 +      // a full group one interval past NEWEST is taken again
@@ -744,7 +694,7 @@ index d64c6fe..3c4199c 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3695,6 +4305,10 @@ module rip_tb;
+@@ -3739,6 +4338,10 @@ module rip_tb;
          "knot_phases": bench.test_knot_phases();
          "window":      bench.test_window();
          "margin":      bench.test_margin();

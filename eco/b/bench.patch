@@ -16,48 +16,25 @@ index f0eaf7c..486f559 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/rip_model_pkg.sv b/tb/rip_model_pkg.sv
-index 75ee82a..25cb338 100644
+index 5bca371..4b0c3e6 100644
 --- a/tb/rip_model_pkg.sv
 +++ b/tb/rip_model_pkg.sv
-@@ -94,12 +94,21 @@ package rip_model_pkg;
-     return offset >= 2 || (offset == 1 && fraction != 0);
-   endfunction
- 
-+  // n' is the lowest segment of the window, which a knot write leaves below it
-+  function automatic bit model_window_bottom(input logic [31:0] t, input int unsigned k_shift,
-+                                             input logic [31:0] newest);
-+    longint window_end;
-+    window_end = (k_shift <= 23) ? (longint'(1) <<< (31 - k_shift)) - 1 : 2;
-+    return model_seg_offset(t, k_shift, newest) == window_end + 1 - (longint'(1) <<< (32 - k_shift));
-+  endfunction
-+
-   // Segments are returned in the store's 32-bit numbering, so seg mod 256 is
-   // the knot store slot for every K.
-   function automatic void model_clamp(input logic [31:0] t, input int unsigned k_shift,
-                                       input logic [31:0] newest, input int unsigned count,
-                                       output bit wait_knots, output logic [31:0] seg,
--                                      output logic [15:0] u, output bit clamp_old);
-+                                      output logic [15:0] u, output bit clamp_old,
-+                                      input bit below_window = 0);
-     longint      offset;
-     longint      usable;
-     logic [31:0] oldest;
-@@ -112,6 +121,10 @@ package rip_model_pkg;
-     seg = newest + 32'(offset);
+@@ -128,6 +128,10 @@ package rip_model_pkg;
+     seg = placed;
      u = model_u(t, k_shift);
  
 +    if (wait_knots)
 +      return;
 +
-+    wait_knots = !below_window && model_knot_wait(t, k_shift, newest);
++    wait_knots = model_placed_wait(t, k_shift, placed, newest);
      if (wait_knots)
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index ce82010..5f62c4b 100644
+index 1da5de7..d304fc8 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
-@@ -59,6 +59,7 @@ module rip_tb;
+@@ -63,6 +63,7 @@ module rip_tb;
    localparam logic [3:0] FLAG_CLAMP_OLD      = 4'b0001;
    localparam logic [3:0] FLAG_KNOT_GAP       = 4'b0010;
    localparam logic [3:0] FLAG_KNOT_DISCARDED = 4'b0100;
@@ -65,51 +42,25 @@ index ce82010..5f62c4b 100644
  
    // ----------------------------------------------------------------------------
    // Device under test
-@@ -206,6 +207,11 @@ module rip_tb;
+@@ -210,6 +211,9 @@ module rip_tb;
    bit          knot_discarding = 0;
    logic [63:0] knot_beats [3];
  
-+  // requests that have started to wait for a knot, and those that a knot
-+  // write has carried below the segment window
++  // requests that have started to wait for a knot
 +  bit          knot_waiting [4];
-+  bit          below_window [4];
 +
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -443,6 +449,8 @@ module rip_tb;
+@@ -453,6 +457,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
 +        knot_waiting[s] = 0;
-+        below_window[s] = 0;
        end
      endfunction
  
-@@ -464,6 +472,13 @@ module rip_tb;
-         return;
-       end
-       knot_store[segment[7:0]] = '{quat: knot_beats[0], delta: knot_beats[1], pos: knot_beats[2]};
-+
-+      // held requests at the window's bottom fall below it
-+      for (int s = 0; s < 4; s++)
-+        if (ing_queue[s].size() > 0 && !ing_in_group[s]
-+            && model_window_bottom(ing_queue[s][0][31:0], k_shift, knot_newest))
-+          below_window[s] = 1;
-+
-       knot_newest = segment;
-       if (diff != 0) begin
-         knot_count = 1;
-@@ -505,7 +520,7 @@ module rip_tb;
-       logic [31:0] segment;
-       logic [15:0] u;
-       knot_t       knots [4];
--      model_clamp(t, k_shift, newest, count, wait_knots, segment, u, clamp_old);
-+      model_clamp(t, k_shift, newest, count, wait_knots, segment, u, clamp_old, below_window[s]);
-       if (wait_knots) return 0;
-       for (int k = 0; k < 4; k++) knots[k] = knot_store[8'(segment - 1 + k)];
-       pose = model_pose(knots, u, ref_pose[s][parity]);
-@@ -545,6 +560,14 @@ module rip_tb;
+@@ -583,6 +588,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -124,21 +75,20 @@ index ce82010..5f62c4b 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -563,7 +586,12 @@ module rip_tb;
-           end else begin
+@@ -604,7 +617,11 @@ module rip_tb;
              pose_t pose;
              bit    clamp_old;
--            if (!request_pose(s, beat[31:0], ing_parity[s], knot_newest, knot_count, pose, clamp_old)) break;
-+            if (!request_pose(s, beat[31:0], ing_parity[s], knot_newest, knot_count, pose, clamp_old)) begin
+             if (!request_placed(s, beat[31:0], beat[96:65], ing_parity[s], knot_newest, knot_count, pose,
+-                                clamp_old)) break;
++                                clamp_old)) begin
 +              note_knot_wait(s);
 +              break;
 +            end
 +            knot_waiting[s] = 0;
-+            below_window[s] = 0;
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1559,6 +1587,27 @@ module rip_tb;
+@@ -1602,6 +1619,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -166,7 +116,7 @@ index ce82010..5f62c4b 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1594,6 +1643,7 @@ module rip_tb;
+@@ -1637,6 +1675,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -174,7 +124,7 @@ index ce82010..5f62c4b 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1629,6 +1679,30 @@ module rip_tb;
+@@ -1672,6 +1711,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -205,7 +155,7 @@ index ce82010..5f62c4b 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -2955,6 +3029,354 @@ module rip_tb;
+@@ -2998,6 +3061,354 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -486,7 +436,7 @@ index ce82010..5f62c4b 100644
 +      logic [31:0] t = ((newest + 32'(ahead)) << 31) | 32'd1;
 +      string       what = $sformatf("K 31, NEWEST + %0d and one tick", ahead);
 +      bit          wait_knots;
-+      logic [31:0] placed;
++      logic [31:0] segment;
 +      logic [15:0] u;
 +      bit          clamp_old;
 +
@@ -515,9 +465,9 @@ index ce82010..5f62c4b 100644
 +      wait_streams(4'(1 << s), 2000);
 +
 +      // resumed under the base rules, clamped to NEWEST - 2 with u = 0xFFFF
-+      model_clamp(t, k_shift, knot_newest, knot_count, wait_knots, placed, u, clamp_old, 1'b1);
-+      if (wait_knots || placed != knot_newest - 32'd2 || u != 16'hFFFF || clamp_old)
-+        fail($sformatf("model takes %s to segment %h u %h, wait %b CLAMP_OLD %b", what, placed, u, wait_knots,
++      model_span(t, k_shift, newest + 32'(ahead), knot_newest, knot_count, wait_knots, segment, u, clamp_old);
++      if (wait_knots || segment != knot_newest - 32'd2 || u != 16'hFFFF || clamp_old)
++        fail($sformatf("model takes %s to segment %h u %h, wait %b CLAMP_OLD %b", what, segment, u, wait_knots,
 +                       clamp_old));
 +
 +      // a full group one interval past NEWEST is taken again
@@ -560,7 +510,7 @@ index ce82010..5f62c4b 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3184,6 +3606,9 @@ module rip_tb;
+@@ -3228,6 +3639,9 @@ module rip_tb;
          "edges":       bench.test_edges();
          "knot_phases": bench.test_knot_phases();
          "window":      bench.test_window();
