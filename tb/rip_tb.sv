@@ -241,6 +241,10 @@ module rip_tb;
   int             race_alt_taken = 0;
   int             race_main_taken = 0;
 
+  // the header whose request the stimulus holds back past the next knot
+  bit             late_armed [4];
+  logic [31:0]    late_stamp [4];
+
   // partition configuration
   logic [15:0] cfg_az_origin [4];
   logic [15:0] cfg_el_origin [4];
@@ -441,6 +445,7 @@ module rip_tb;
         grp_live[s] = 0;
         grp_pose[s] = identity_pose();
         last_frame[s] = 0;
+        late_armed[s] = 0;
         discarded_beats[s] = 0;
         dropped_points[s] = 0;
         frames_expected[s] = 0;
@@ -476,6 +481,7 @@ module rip_tb;
       knot_store[segment[7:0]] = '{quat: knot_beats[0], delta: knot_beats[1], pos: knot_beats[2]};
       knot_stored_at.push_back(cycle);
       knot_newest_before.push_back(knot_newest);
+      for (int s = 0; s < 4; s++) late_armed[s] = 0;
       knot_newest = segment;
       if (diff != 0) begin
         knot_count = 1;
@@ -603,6 +609,7 @@ module rip_tb;
           end else begin
             pose_t pose;
             bit    clamp_old;
+            if (late_armed[s] && beat[31:0] == late_stamp[s]) break;
             if (!request_placed(s, beat[31:0], beat[96:65], ing_parity[s], knot_newest, knot_count, pose,
                                 clamp_old)) break;
             if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
@@ -2355,6 +2362,177 @@ module rip_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: deferred request across a knot
+    // ------------------------------------------------------------------------
+
+    // Partition 0 takes a one-point group and, while its request is
+    // outstanding, the header of a group at the window's oldest segment M,
+    // which is deferred. Knot N + 1 lands after the first request has issued
+    // and long before the second can, so the second is checked at M against
+    // the store that holds knot N + 1.
+    task automatic deferred_case(input int k, input logic [31:0] base);
+      logic [31:0] newest;
+      logic [31:0] oldest_segment;
+      logic [31:0] early_time;
+      logic [31:0] late_time;
+      longint      first_header;
+      bit          wait_knots;
+      logic [31:0] segment;
+      logic [15:0] u;
+      bit          clamp_old;
+      bit          clamped;
+      string       what;
+
+      traj_origin = base;
+      bring_up();
+      top_write(T_CTRL, 16'(k));
+      load_knots(base, 300);
+      configure_partition(0, 16'h0000, 16'hEC00, 9, 7);
+      part_write(0, P_CTRL, 16'h0001);
+      newest = knot_newest;
+
+      if (k <= 23)
+        oldest_segment = newest - (32'd1 << (31 - k));
+      else if (k == 24)
+        oldest_segment = newest - 32'd253;
+      else
+        oldest_segment = newest - ((32'd1 << (32 - k)) - 32'd3);
+      early_time = stamp(newest - ((k == 30) ? 32'd1 : 32'd3), rand_real(0.1, 0.9));
+      late_time = stamp(oldest_segment, rand_real(0.05, 0.5));
+      what = $sformatf("K %0d, deferred request at NEWEST - %0d", k, newest - oldest_segment);
+
+      // Up to K = 24 segment M - 1 lies below OLDEST once knot N + 1 is stored.
+      clamped = (k <= 24);
+      model_span(late_time, k, oldest_segment, newest + 1, 256, wait_knots, segment, u, clamp_old);
+      if (wait_knots || clamp_old != clamped || segment != (clamped ? newest - 32'd252 : oldest_segment)
+          || u != (clamped ? 16'h0000 : model_u(late_time, k)))
+        fail($sformatf("model takes %s (t %h) to segment %h u %h, wait %b CLAMP_OLD %b", what, late_time, segment, u,
+                       wait_knots, clamp_old));
+
+      pt_go[0] = 0;
+      view_points(1, 1.0, 40.0);
+      queue_group(0, early_time, 1'b1);
+      view_points(rand_range(40, 100), 1.0, 40.0);
+      queue_group(0, late_time, 1'b1);
+      queue_eof(0);
+      frame_labels[0].push_back($sformatf("%s, t %h", what, late_time));
+      late_stamp[0] = late_time;
+      late_armed[0] = 1;
+
+      // Headers at first_header and two cycles later, the knot's last beat
+      // twelve cycles after the second header.
+      wait_for_cycle(cycle + 1);
+      first_header = cycle + 1;
+      pt_go[0] = 1;
+      wait_for_cycle(first_header + 11);
+      if (header_cycle[0] != first_header + 2)
+        fail($sformatf("%s: second header taken in cycle %0d, expected %0d", what, header_cycle[0], first_header + 2));
+      queue_knot(newest + 1);
+      wait_knots_sent(400);
+      if (kn_last_beat_cycle != first_header + 14)
+        fail($sformatf("%s: knot's last beat in cycle %0d, expected %0d", what, kn_last_beat_cycle, first_header + 14));
+      wait_idle(8000);
+      check_register(TOP_NODE, T_FLAGS, {12'h0, flags}, 16'h000F, $sformatf("FLAGS after %s", what));
+    endtask
+
+    task automatic test_deferred();
+      int          shifts [5] = '{24, 27, 28, 30, 20};
+      logic [31:0] bases [5] = '{32'h0001_FF60, 32'hFFFF_FEE0, 32'hFFFF_FED8, 32'h0123_4560, 32'h0000_0FA0};
+      traj_yaw_rate = 0.03;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      foreach (shifts[i]) begin
+        if (i > 0) reset_between_tests();
+        deferred_case(shifts[i], bases[i]);
+      end
+      if (frame_labels[0].size() != 0)
+        fail($sformatf("partition 0: %0d labelled frames were not read out", frame_labels[0].size()));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: requests held behind a stalled readout
+    // ------------------------------------------------------------------------
+
+    // Each partition's readout is stalled by im_tready. Of three groups sent
+    // behind it, two take the pose slots and the third stays in the deferred
+    // register while knots arrive, more than enough of them to carry its
+    // segment out of the window if it were placed again.
+    task automatic held_case(input int k, input logic [31:0] base, input int knots);
+      int          deepest = ((1 << (32 - k)) - 3 < 22) ? (1 << (32 - k)) - 3 : 22;
+      logic [31:0] newest;
+      logic [31:0] t;
+
+      traj_origin = base;
+      bring_up();
+      top_write(T_CTRL, 16'(k));
+      load_knots(base, 300);
+      configure_all(16'hEC00, 7);
+      newest = knot_newest;
+
+      for (int s = 0; s < 4; s++) begin
+        im_ready_pct[s] = 0;
+        queue_eof(s);
+        frame_labels[s].push_back($sformatf("K %0d, empty frame ahead of held groups", k));
+        frame_labels[s].push_back($sformatf("K %0d, groups held across %0d knots", k, knots));
+        for (int g = 0; g < 3; g++) begin
+          t = stamp(newest - 32'(rand_range(11, deepest)), rand_real(0.0, 0.999));
+          view_points(rand_range(4, 12), 1.0, 40.0);
+          queue_group(s, t, 1'b1);
+        end
+      end
+      start_streams();
+      for (int waited = 0; waited < 2000 && !streams_sent(); waited++) @(negedge clk);
+      if (!streams_sent()) fail($sformatf("K %0d: groups ahead of the held ones were not taken", k));
+      wait_cycles(100);
+
+      // third request of each partition deferred, none outstanding
+      batch_size = 4;
+      for (int s = 0; s < 4; s++) begin
+        batch_node[s] = node_of(s);
+        batch_addr[s] = P_STATUS;
+      end
+      ring_read_batch();
+      for (int s = 0; s < 4; s++)
+        if ((batch_value[s] & 16'h0030) != 16'h0010)
+          fail($sformatf("K %0d: partition %0d STATUS reads %h with its third request held", k, s, batch_value[s]));
+
+      kn_gap_pct = 40;
+      queue_knots(newest + 1, knots);
+      wait_knots_sent(40 * knots + 200);
+      kn_gap_pct = 0;
+
+      // more groups from the new NEWEST, then the readouts resume in turn
+      newest = knot_newest;
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < 2; g++) begin
+          t = stamp(newest - 32'(rand_range(11, deepest)), rand_real(0.0, 0.999));
+          view_points(rand_range(4, 12), 1.0, 40.0);
+          queue_group(s, t, 1'b1);
+        end
+        queue_eof(s);
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_cycles(rand_range(0, 200));
+        im_ready_pct[s] = 100;
+      end
+      wait_idle(20000);
+      check_register(TOP_NODE, T_FLAGS, {12'h0, flags}, 16'h000F, $sformatf("FLAGS after the K %0d held groups", k));
+    endtask
+
+    task automatic test_held();
+      traj_yaw_rate = 0.03;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      held_case(27, 32'h0002_0000, rand_range(20, 26));
+      reset_between_tests();
+      held_case(28, 32'hFFFF_FF00, rand_range(6, 10));
+      final_checks();
+      for (int s = 0; s < 4; s++)
+        if (frame_labels[s].size() != 0)
+          fail($sformatf("partition %0d: %0d labelled frames were not read out", s, frame_labels[s].size()));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: ring protocol and registers
     // ------------------------------------------------------------------------
 
@@ -3221,6 +3399,8 @@ module rip_tb;
         "workload":    bench.test_workload();
         "frames":      bench.test_frames();
         "knots":       bench.test_knots();
+        "deferred":    bench.test_deferred();
+        "held":        bench.test_held();
         "banks":       bench.test_banks();
         "contention":  bench.test_contention();
         "ring":        bench.test_ring();

@@ -1,5 +1,5 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index db41ff8..a678b02 100644
+index 28318b0..3a30de5 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
 @@ -78,7 +78,7 @@
@@ -27,7 +27,7 @@ index bd581d7..9e6ac7b 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 11be31a..956d6df 100644
+index 145dddd..234a48a 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -63,6 +63,7 @@ module rip_tb;
@@ -48,7 +48,7 @@ index 11be31a..956d6df 100644
    // reference poses
    pose_t       ref_pose [4][2];
    pose_t       ref_stage;
-@@ -454,6 +458,7 @@ module rip_tb;
+@@ -459,6 +463,7 @@ module rip_tb;
          cfg_az_shift[s] = 0;
          cfg_el_shift[s] = 0;
          enable_allowed[s] = 0;
@@ -56,7 +56,7 @@ index 11be31a..956d6df 100644
        end
      endfunction
  
-@@ -584,6 +589,14 @@ module rip_tb;
+@@ -590,6 +595,14 @@ module rip_tb;
        ing_parity[s] = !ing_parity[s];
      endfunction
  
@@ -71,9 +71,9 @@ index 11be31a..956d6df 100644
      function automatic void start_group(input int s, input logic [63:0] header, input pose_t pose);
        grp_pose[s] = pose;
        grp_live[s] = header[32];
-@@ -605,7 +618,11 @@ module rip_tb;
-             pose_t pose;
+@@ -612,7 +625,11 @@ module rip_tb;
              bit    clamp_old;
+             if (late_armed[s] && beat[31:0] == late_stamp[s]) break;
              if (!request_placed(s, beat[31:0], beat[96:65], ing_parity[s], knot_newest, knot_count, pose,
 -                                clamp_old)) break;
 +                                clamp_old)) begin
@@ -84,7 +84,7 @@ index 11be31a..956d6df 100644
              if (clamp_old) flags = flags | FLAG_CLAMP_OLD;
              start_group(s, beat[63:0], pose);
              if (race_armed[s]) begin
-@@ -1603,6 +1620,27 @@ module rip_tb;
+@@ -1610,6 +1627,27 @@ module rip_tb;
        wait_idle(60000);
      endtask
  
@@ -112,7 +112,7 @@ index 11be31a..956d6df 100644
      task automatic read_sensor_status(output logic [15:0] value);
        ring_read(TOP_NODE, T_SENSOR_STATUS, value);
      endtask
-@@ -1638,6 +1676,7 @@ module rip_tb;
+@@ -1645,6 +1683,7 @@ module rip_tb;
      task automatic test_knots();
        logic [15:0] value;
        logic [31:0] newest;
@@ -120,7 +120,7 @@ index 11be31a..956d6df 100644
  
        // segments 4090 onwards with K = 20 cross the 12-bit segment wrap
        traj_yaw_rate = 0.03;
-@@ -1673,6 +1712,30 @@ module rip_tb;
+@@ -1680,6 +1719,30 @@ module rip_tb;
        knot_case_group(3, 4096, 0.01);
        knot_case_group(0, 4105 - 2100, 0.5);
        knot_case_group(1, 4089, 0.9);
@@ -151,7 +151,7 @@ index 11be31a..956d6df 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3504,6 +3567,542 @@ module rip_tb;
+@@ -3682,6 +3745,542 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -694,7 +694,7 @@ index 11be31a..956d6df 100644
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3739,6 +4338,10 @@ module rip_tb;
+@@ -3919,6 +4518,10 @@ module rip_tb;
          "knot_phases": bench.test_knot_phases();
          "window":      bench.test_window();
          "margin":      bench.test_margin();
