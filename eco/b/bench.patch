@@ -1,5 +1,5 @@
 diff --git a/designs/rip_top.json b/designs/rip_top.json
-index 9c44dac..2041622 100644
+index 9c44dac..04475c0 100644
 --- a/designs/rip_top.json
 +++ b/designs/rip_top.json
 @@ -75,10 +75,10 @@
@@ -11,7 +11,7 @@ index 9c44dac..2041622 100644
        "+test=ring +seed=3 +ring_period_ns=0.7",
 -      "+test=ring +seed=4 +ring_period_ns=15.7"
 +      "+test=ring +seed=4 +ring_period_ns=15.7",
-+      "+test=knot_wait,commit_wait,knot_phases,window,wait_k31 +seed=1"
++      "+test=knot_wait,commit_wait,knot_phases,window,wait_k31,header_k31 +seed=1"
      ]
    },
    "spec": "doc/spec.rst",
@@ -31,7 +31,7 @@ index 5bca371..4b0c3e6 100644
        return;
  
 diff --git a/tb/rip_tb.sv b/tb/rip_tb.sv
-index 4ffef53..de8aa64 100644
+index 4ffef53..90abc9e 100644
 --- a/tb/rip_tb.sv
 +++ b/tb/rip_tb.sv
 @@ -63,6 +63,7 @@ module rip_tb;
@@ -155,7 +155,7 @@ index 4ffef53..de8aa64 100644
        all_eof_and_wait();
        check_top_registers();
        top_write(T_FLAGS, 16'h000F);
-@@ -3176,6 +3239,354 @@ module rip_tb;
+@@ -3176,6 +3239,424 @@ module rip_tb;
        final_checks();
      endtask
  
@@ -507,16 +507,87 @@ index 4ffef53..de8aa64 100644
 +          fail($sformatf("partition %0d: %0d labelled frames were not read out", s, frame_labels[s].size()));
 +    endtask
 +
++    // ------------------------------------------------------------------------
++    // Test: K = 31 requests placed at their headers
++    // ------------------------------------------------------------------------
++
++    function automatic logic [31:0] k31_stamp(input logic [31:0] segment);
++      return (segment << 31) | (rand32() & 32'h7FFF_FFFF) | 32'd1;
++    endfunction
++
++    task automatic test_header_k31();
++      logic [31:0] base = 32'hFFFF_FFF0;
++      logic [31:0] newest;
++      longint      landing;
++      string       what;
++
++      traj_yaw_rate = 0.03;
++      traj_tilt = 0.02;
++      traj_move = 10.0;
++      traj_origin = base;
++      bring_up();
++      start_streams();
++      top_write(T_CTRL, 16'd31);
++      load_knots(base, 21);
++      configure_partition(0, 16'h0000, 16'hEC00, 9, 7);
++      part_write(0, P_CTRL, 16'h0001);
++
++      // Two groups in segment NEWEST + 1 with a fraction. The first waits and
++      // the second header is deferred behind it, and knot NEWEST + 1 must
++      // serve both without a second wait.
++      newest = knot_newest;
++      what = "K 31, two groups at NEWEST + 1 with a fraction";
++      for (int g = 0; g < 2; g++) begin
++        view_points(rand_range(3, 6), 1.0, 40.0);
++        queue_group(0, k31_stamp(newest + 32'd1), 1'b1);
++      end
++      queue_eof(0);
++      frame_labels[0].push_back(what);
++      wait_cycles(200);
++      check_register(node_of(0), P_STATUS, 16'h0030, 16'h0030, $sformatf("STATUS of %s", what));
++      check_flags(FLAG_KNOT_WAIT, $sformatf("FLAGS once the first of %s waits", what));
++      top_write(T_FLAGS, 16'h0008);
++      queue_knot(newest + 32'd1);
++      wait_knots_sent(400);
++      wait_idle(6000);
++      check_flags(4'h0, $sformatf("FLAGS after knot NEWEST + 1 served %s", what));
++
++      // One group whose header is taken with the last beat of knot
++      // NEWEST + 1, so it is placed before NEWEST moves.
++      newest = knot_newest;
++      what = "K 31, header at NEWEST + 1 with the last beat of that knot";
++      pt_go[0] = 0;
++      view_points(rand_range(3, 6), 1.0, 40.0);
++      queue_group(0, k31_stamp(newest + 32'd1), 1'b1);
++      queue_eof(0);
++      frame_labels[0].push_back(what);
++      wait_for_cycle(cycle + 1);
++      landing = cycle + 3;
++      queue_knot(newest + 32'd1);
++      wait_for_cycle(landing - 1);
++      pt_go[0] = 1;
++      wait_for_cycle(landing);
++      if (header_cycle[0] != landing || kn_last_beat_cycle != landing)
++        fail($sformatf("%s: header in cycle %0d and last knot beat in cycle %0d, expected %0d", what, header_cycle[0],
++                       kn_last_beat_cycle, landing));
++      wait_idle(6000);
++      check_flags(4'h0, $sformatf("FLAGS after %s", what));
++      final_checks();
++      if (frame_labels[0].size() != 0)
++        fail($sformatf("partition 0: %0d labelled frames were not read out", frame_labels[0].size()));
++    endtask
++
      // ------------------------------------------------------------------------
      // Main
      // ------------------------------------------------------------------------
-@@ -3408,6 +3819,9 @@ module rip_tb;
+@@ -3408,6 +3889,10 @@ module rip_tb;
          "edges":       bench.test_edges();
          "knot_phases": bench.test_knot_phases();
          "window":      bench.test_window();
 +        "knot_wait":   bench.test_knot_wait();
 +        "commit_wait": bench.test_commit_wait();
 +        "wait_k31":    bench.test_wait_k31();
++        "header_k31":  bench.test_header_k31();
          default:       bench.fail($sformatf("unknown test %s", test_names[i]));
        endcase
      end
