@@ -78,9 +78,12 @@ bench-eco-c-base: build/eco_c/src/.patched
 	test "$$result" = "BENCH PASS"
 
 # ------------------------------------------------------------------ ECO b: wait of the arbiter alone
-# The patched arbiter against the knot wait with n' placed once, as knots are
-# written one at a time, for K = 1 to 31 and requests at both ends of the
-# window.
+# The patched arbiter against the knot wait, as knots are written one at a
+# time, for K = 1 to 31 and requests at both ends of the window. Each header
+# is taken on the pt_* inputs and n' is placed from it, whether the request
+# follows at once or after more knots. The plusarg +header_at_request takes
+# the header only when the request is sent, which must fail, and is kept out
+# of this target.
 ECO_B_WAIT_TEST_SRC = $(addprefix build/eco_b/src/rtl/,rip_arbiter.sv rip_clock_gate.sv models/ICGx1_ASAP7_75t_L.v)
 
 .PHONY: test-eco-b-wait
