@@ -309,7 +309,8 @@ Knot ingress                  accepts ``kn_*``, three beats per knot, into a 192
                               register, checks framing and segment number
 Knot store                    three 256 x 64 SRAMs, one field each, knot s at slot s mod 256
 Request inputs                one registered ``preq_*`` input per partition
-Pose-request arbiter          one pending request per partition, round-robin, span check
+Pose-request arbiter          one pending request per partition, round-robin, span check,
+                              and a watch on each point stream's headers at the pins
 Spline unit                   sequenced fixed-point datapath with ``SPLINE_MULTIPLIERS``
                               18 x 18 multipliers
 Reference poses               two inverse reference poses per sensor, a staging set and commit
@@ -340,8 +341,12 @@ no request issues until four knots are stored.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arbiter holds one pending request per partition and serves them round-robin.
-At issue it compares the four knots that the request needs with the stored
-span. A request waits while fewer than four knots are stored. A request that
+It follows each point stream at the pins as the partition's ingress takes it,
+and keeps the newest knot's segment of the cycle after each header with points.
+The request's segment is placed from that value when the request enters the
+pending register, so knots stored while a request is held in its partition do
+not move it. At issue the arbiter compares the four knots that the request
+needs with the stored span. A request waits while fewer than four knots are stored. A request that
 needs a knot past the newest one is clamped to the last segment with u at its
 maximum. A request that needs a knot older than the oldest usable one is
 clamped to the oldest segment with u at 0 and sets a sticky flag. The four knots

@@ -437,7 +437,7 @@ $(ECO_B_NETLIST_FINAL): $(ECO_B_RESULTS)/6_final.gds tools/prove_netlist.tcl
 # ------------------------------------------------------------------ ECO b: sign-off
 ECO_B_FROZEN = signoff/rip_top_eco_b.frozen.toml
 ECO_B_KEEP   = ports,clock_tree,placement,pins,pin_order,outline
-ECO_B_REASON = ECO b rewires the round robin's request terms and the status read bit and adds its 22 registers on existing clock leaves; the base cells that the patch frees and the new registers are listed here
+ECO_B_REASON = ECO b rewires the round robin's request terms and the status read bit and adds its 18 registers on existing clock leaves; the base cells that the patch frees and the new registers are listed here
 
 frozen-eco-b: $(ECO_B_RESULTS)/6_1_fill.odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(ECO_B_TOP_WORK)/reports/asap7/rip_top/eco_b/eco_changes.txt \
