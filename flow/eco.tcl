@@ -247,11 +247,27 @@ foreach inst $::eco_cells_added {
 
 # A large change starts many new cells at a few points. Padding on the new
 # cells (ECO_PAD_SITES sites a side) spreads them over more rows, so that the
-# pins they bring stay within what the router can reach.
+# pins they bring stay within what the router can reach. A new cell that
+# drives a base cell is left unpadded, so that it stays beside the base logic
+# whose path it joins.
 if {[env_var_exists_and_non_empty ECO_PAD_SITES] && $::env(ECO_PAD_SITES) > 0} {
     set new_names {}
     foreach inst $::eco_cells_added {
-        lappend new_names [$inst getName]
+        set drives_base 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[dict exists $base_cells [[$other getInst] getName]]} {
+                    set drives_base 1
+                }
+            }
+        }
+        if {!$drives_base} {
+            lappend new_names [$inst getName]
+        }
     }
     set_placement_padding -instances [get_cells $new_names] -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
     puts "eco: [llength $new_names] new cells padded by $::env(ECO_PAD_SITES) sites a side"
