@@ -332,9 +332,9 @@ is covered as listed.
 -----------------------------------
 
 The cases below were found in the top's pose-request path after the design
-had been laid out and signed off. P1 and P2 were mended in the RTL of the top
-and of ECO b's patch, and the top was laid out again. P3 lies in ECO b's change
-alone, which was mended in its patch and applied again to the frozen top.
+had been laid out and signed off. P1, P2 and P4 were mended in the RTL of the
+top and of ECO b's patch, and the top was laid out again each time. P3 lay in
+ECO b's change alone, and the mend of P4 covers it.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +380,26 @@ alone, which was mended in its patch and applied again to the frozen top.
        until a reset. The window is NEWEST + 1 to NEWEST + 2 at K = 31, and
        the wait placed the request in it again after each knot write.
      - Serious
-     - A knot written while the request is the window's lowest segment ends
-       its wait for as long as it is pending (Narew-RIP Specification, section
-       12.3). At K = 31 that knot is the request's own segment.
+     - The request's segment is placed once, when its header is taken (P4),
+       and the wait compares it with the NEWEST of each cycle, so it ends once
+       knot n' is stored (Narew-RIP Specification, section 12.3).
      - ``wait_k31`` in the ECO-b, -bc, -ab and -abc lists, and
        ``test-eco-b-wait`` at K = 1 to 31
+   * - P4
+     - K = 28 with a full store: a group at segment NEWEST - 13, whose header
+       is taken while another request is outstanding, waits in the
+       deferred-request register while knot NEWEST + 1 is stored. The
+       arbiter placed its segment from the NEWEST of the cycle in which the
+       request reached the pending register, so it lay below the window and
+       was placed at NEWEST + 2, clamped to NEWEST - 2 with u = 0xFFFF in the
+       base and held under ECO b (at K of 23 and less for good). At K = 31
+       under ECO b, a second group in segment NEWEST + 1 queued behind a
+       waiting one waited again after knot NEWEST + 1.
+     - Serious
+     - The arbiter follows each point stream's headers at the pins and places
+       the segment from the NEWEST of the cycle after the header, then keeps
+       it (Narew-RIP Interface Specification, section 7.1). The span check
+       and ECO b's wait compare it with NEWEST at issue.
+     - ``deferred`` at K = 20, 24, 27, 28 and 30 and ``held`` at K = 27 and
+       28 in every list, ``header_k31`` in the ECO-b lists, and
+       ``test-eco-b-wait`` with held requests
