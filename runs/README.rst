@@ -102,6 +102,14 @@ eb23    rip_top     eb22, below_window moved          -32.3      n/a        +9.2
 eb24    rip_top     eb22, repair at lower area price  -14.9      n/a        +9.3       n/a       n/a     n/a          54ab2a8 [27]
 eb25    rip_top     ECO b mended, one OAI21           +11.1      n/a        +9.3       n/a       n/a     n/a          2a69a23
 m8      tops        four ECO-b tops, record [28]      +22.3      0          +4.05      n/a       0       n/a          ccd3554
+t9      rip_top     header watch, routed, GDS         +22.7      0          +9.9       n/a       0       n/a          d8fc16f
+eb26    rip_top     ECO b on t9, first patch          -95.1      -659.1     +10.0      n/a       n/a     n/a          8ebd8b2 [29]
+eb27    rip_top     eb26, six sites of padding        -73.7      -430.8     +9.9       n/a       n/a     n/a          8ebd8b2 [29]
+eb28    rip_top     ECO b, register read first        +0.4       0          +9.3       n/a       n/a     n/a          e1a62d3
+t10     rip_top     t9, arbiter padding 3 sites       +18.6      0          +9.2       n/a       0       n/a          50325ff [29]
+eb29    rip_top     eb28's patch on t10               -36.1      -63.6      +9.8       n/a       n/a     n/a          50325ff [29]
+eb30    rip_top     ECO b on the span difference      -73.1      -167.4     +9.9       n/a       n/a     n/a          50325ff [29]
+eb31    rip_top     ECO b, rewire gates unpadded      +6.9       0          +9.6       n/a       n/a     n/a          9b3c3ec
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -152,6 +160,9 @@ the WNS is the router's after routing and the repair stage. [28] The lowest
 hold is that of ``rip_top-eco_ab``; every ECO-b top reads +22.3 ps of setup.
 The partition's own run was made again in the same list, and a first
 sign-off of the ECO-b top failed only ``levels`` (``make_signoff_m8.rst``).
+[29] Trials in a working tree after that commit (``rip_top_t9.rst``,
+section 2, and ``eco_b.rst``, section 8); the WNS is the router's after
+routing and the repair stage.
 
 2  Records
 ==========
@@ -169,7 +180,7 @@ sign-off of the ECO-b top failed only ``levels`` (``make_signoff_m8.rst``).
 * ``make_signoff_m2.rst``: make signoff from a clean checkout with the release bars, both levels PASS.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
-* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), the forms of the wait on the mended top (eb10 to eb21), and the wait mended at K = 31 (eb22 to eb25).
+* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), the forms of the wait on the mended top (eb10 to eb21), the wait mended at K = 31 (eb22 to eb25), and ECO b on layout t9 (eb26 to eb31).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
@@ -184,6 +195,7 @@ sign-off of the ECO-b top failed only ``levels`` (``make_signoff_m8.rst``).
 * ``rip_top_t8.rst``: the top laid out again for its own IR drop and for room beside the arbiter (t8-m5, t8-sk, t8), and ECO b on it.
 * ``make_signoff_m7.rst``: the record run of every top on layout t8 and their own checks.
 * ``make_signoff_m8.rst``: the record run of the four ECO-b tops on the mended wait (eb25) and their own checks.
+* ``rip_top_t9.rst``: the top laid out again with the header watch (t9), and a trial with more room beside the arbiter (t10).
 
 3  Release 1.0
 ==============

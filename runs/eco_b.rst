@@ -1,5 +1,5 @@
 ============================================================
-ECO b: the patch at the change points, layouts eb5 to eb21
+ECO b: the patch at the change points, layouts eb5 to eb31
 ============================================================
 
 ECO b (Narew-RIP Specification, section 12.3) changes the arbiter and the
@@ -11,6 +11,8 @@ superseded by eb8 and recorded in section 5. Sections 1 to 4 describe eb8,
 the ECO-b layout of release 1.1 on top layout t6. After the mend of the
 pose-request path the top was laid out again, and section 6 describes ECO b on
 the new top layouts t7 and t8, where its wait decision took a new form.
+Section 7 mends the wait at K = 31 on t8, and section 8 applies ECO b to top
+layout t9, whose arbiter places a request's segment when its header is taken.
 
 1  The change and its size
 ==========================
@@ -412,11 +414,102 @@ partitions' views, +22.14 ps flat at SS and +2.55 ps flat at FF, 2,223 cells
 added, 10 removed and none moved or resized by the command's ``frozen``
 check.
 
+The picture of eb25 was replaced by that of eb31 (section 8).
+
+8  ECO b on layout t9, eb26 to eb31
+===================================
+
+The top was laid out again as t9 (``rip_top_t9.rst``), whose arbiter places a
+request's segment n' once, from the NEWEST of the cycle after its header, and
+holds the whole 32-bit n' in the pending register. ECO b's RTL patch was
+written again on that base (commit d8fc16f). Its equal compares take n'
+against NEWEST - 1 to NEWEST + 2 with no mask, and the ``below_window``
+registers of section 7 are gone, since a fixed n' can no longer leave the
+window. The wait identity (``make prove-eco-b-wait``) now takes n', NEWEST,
+the fraction and the write free and shows the two-register form equal to the
+rule d >= 2, or d = 1 with a fraction (EQUIVALENT in 1.4 s; NOT-EQUIVALENT
+with the fraction term dropped from ``wait_clear``). ``make
+synth-eco-b-logic`` puts the logic alone at 1,023 cells.
+
+The layouts below are runs of ``make route-eco-b`` on t9, each read after the
+repair stage in the router's timing.
+
+=====  =============================================  ===========  ==========  ============
+Run    Change                                         Setup (ps)   Hold (ps)   Outcome
+=====  =============================================  ===========  ==========  ============
+eb26   first patch on t9                              -95.1        +10.0       mended
+eb27   eb26 with six sites of padding                 -73.7        n/a         dropped
+eb28   patch reads the register before hold buffers   +0.4         +9.3        mended
+eb29   eb28's patch on trial t10                      -36.1        +9.8        dropped
+eb30   equal compares on the span check's difference  -73.1        +9.9        dropped
+eb31   rewire gates unpadded                          +6.9         +9.6        kept
+=====  =============================================  ===========  ==========  ============
+
+On eb26 the worst path ran from ``pend_ready[1]`` through the two hold
+buffers of its scan path (``hold6836``, ``hold14784``, 107 ps) to the new
+inverter ahead of the OAI21 and on through the issue to ``before_oldest[3]``.
+The patch had read ``pend_ready``'s value from the buffered net, because it
+took the base net of a value with the fewest loads, and a hold buffer of a
+scan path has one. From commit e1a62d3 it reads a net that no buffer drives
+first, and a new unit case of ``make test-eco-patch`` fails on the old order.
+eb28 read +0.4 ps, with +21.6 ps of setup and +2.90 ps of hold with the
+sign-off command's timing (``--only parasitics,slack,clocks``).
+
+Most new cells were still placed far from their start (1,029 of them more
+than 12 rows, up to 69 um), in the channel west of the centre, because the
+larger arbiter of t9 had taken the room that t8 kept beside it. Six and eight
+sites of padding instead of twelve read -16.5 and -9.6 ps, and sixteen
+-165.4 ps, all dropped. A wider arbiter (t10, ``rip_top_t9.rst``, section 2)
+pushed the new cells further away. eb30 formed the three equal compares on
+the base's own difference d = n' - NEWEST instead of n' against NEWEST - 1 to
+NEWEST + 2 (540 cells before repair), and missed by 73.1 ps, because the
+difference arrives late and the wait registers read it from up to 59 um away.
+
+On eb28 the four OAI21 gates of the rewire lay about 50 um from the round
+robin that they feed, with twelve sites of padding each. From commit 9b3c3ec
+the ECO stage leaves unpadded every new cell that drives a base cell (16 on
+ECO b), and ECO a, which sets no padding, is unchanged. The patch of eb31:
+
+::
+
+   rewired nets      4
+   rewired loads     11
+   new registers     18
+   endpoints compared 7937
+   endpoints changed 1
+   copied cells      1015
+   base nets read    401
+   shared D inputs   4
+   proven reuse      9 (62 pairs proven, 44 refuted, 4 checker runs)
+   check             8192 new patterns, 0 endpoints differ
+
+and its ECO stage:
+
+::
+
+   eco: eco_b, 1033 cells and 1033 nets added, 30 pins reconnected
+   eco: 11 cells swept
+   eco: 1017 new cells padded by 12 sites a side
+   eco: repair added 649 cells
+   eco: eco_b, cells added 1682, removed 11, resized 0, moved 0 of 40247 (0.00%)
+   eco_repair: routed ECO, before the repair
+   worst slack max 0.09
+   worst slack min 9.68
+   eco_repair: after the repair, routed
+   worst slack max 6.87
+   worst slack min 9.61
+
+With the sign-off command's timing eb31 read +23.5 ps of setup and +4.45 ps
+of hold (``--only parasitics,slack``). Its worst path still runs from a wait
+register through the OAI21 and the issue to ``before_oldest[3]``, whose
+compare synthesis builds after the knot write's select. Run m9 signed it off
+(``make_signoff_m9.rst``).
+
 The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
-from the DEFs of t8 and eb25 in run m8) shows the centre of the top between
-the knot SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,365
-of the 2,223 added cells that lie there in red, the removed ones in blue and
-the frozen cells in grey.
+from the DEFs of t9 and eb31) shows the centre of the top between the knot
+SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,684 of the
+1,802 added cells (1,682 of the ECO stage and 120 of its repair) that lie
+there in red, the removed ones in blue and the frozen cells in grey.
 
 .. image:: rip_top_eco_b.png
    :width: 700
