@@ -42,7 +42,7 @@ $(ECO_B_ACTIVITY): $(ECO_B_SRC)/.patched
 
 # ------------------------------------------------------------------ IR drop of the top
 # The top's activity in ECO a is the base's, since its top RTL is unchanged.
-check-ir-top-eco-a: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_A_PART_LIB)
+check-ir-top-eco-a: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.gds $(ECO_A_PART_LIB)
 	@mkdir -p $(CHECKS)/ir_top_eco_a
 	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_a \
 	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
@@ -111,13 +111,13 @@ report-clock-top-eco-bc: $(ECO_B_NETLIST_FINAL) $(ECO_c_NETLIST_FINAL) $(ECO_B_S
 
 # The top's activity is that of its own revision, since ECO c changes only
 # which points the partitions keep.
-check-ir-top-eco-c: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_c_BUILD)/rip_part_typical.lib
+check-ir-top-eco-c: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.gds $(ECO_c_BUILD)/rip_part_typical.lib
 	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_c \
 	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
 	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \
 	    TOP_IR_PART_LIB=$(ECO_c_BUILD)/rip_part_typical.lib CHECK_PART_REPORT=build/signoff/rip_part-eco_c/report.json
 
-check-ir-top-eco-ac: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.odb $(ECO_ac_BUILD)/rip_part_typical.lib
+check-ir-top-eco-ac: $(CHECK_ACTIVITY) $(CHECK_TOP_RESULTS)/6_final.gds $(ECO_ac_BUILD)/rip_part_typical.lib
 	$(MAKE) --no-print-directory check-ir-top TOP_IR_DIR=$(CHECKS)/ir_top_eco_ac \
 	    TOP_IR_ACTIVITY=$(CHECK_ACTIVITY) TOP_IR_DB=$(CHECK_TOP_RESULTS)/6_final.odb \
 	    TOP_IR_SPEF=$(CHECK_TOP_SPEF) TOP_IR_SDC=constraints/rip_top.sdc \

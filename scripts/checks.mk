@@ -18,9 +18,11 @@ $(CHECK_PART_NETLIST): $(PART_RESULTS)/6_final.gds tools/prove_netlist.tcl
 CHECK_TOP_RESULTS = $(TOP_BUILD)/results/asap7/rip_top/base
 CHECK_TOP_NETLIST = $(CHECKS)/rip_top_final.v
 
-$(CHECK_TOP_NETLIST): $(CHECK_TOP_RESULTS)/6_final.odb tools/prove_netlist.tcl
+# The final stages write the database and then the stream, which is the
+# target that make has a rule for.
+$(CHECK_TOP_NETLIST): $(CHECK_TOP_RESULTS)/6_final.gds tools/prove_netlist.tcl
 	@mkdir -p $(@D)
-	PROVE_DB=$< PROVE_NETLIST=$@ $(ROUTER) tools/prove_netlist.tcl > $(@:.v=.log) 2>&1
+	PROVE_DB=$(CHECK_TOP_RESULTS)/6_final.odb PROVE_NETLIST=$@ $(ROUTER) tools/prove_netlist.tcl > $(@:.v=.log) 2>&1
 	@test -s $@
 
 # ------------------------------------------------------------------ cell models
