@@ -113,16 +113,16 @@ Clock           Functional      Scan shift   Source
 
 The insertion delay of each clock, from the pin to the top's registers, is
 given below as the mean clock arrival that the sign-off command's clock check
-reported, in run m7 for the base top's layout t8 and in run m8 for the ECO-b
-top built on it. Registers inside the partitions are not counted. The tops with ECO-a
+reported in run m9, for the base top's layout t9 and for the ECO-b top built
+on it. Registers inside the partitions are not counted. The tops with ECO-a
 and ECO-c partitions use the layout of the top they are built on and read the
 same.
 
 ==============  ==============  ==============  ==============  ==============
 Clock           Base top, SS    Base top, FF    ECO-b top, SS   ECO-b top, FF
 ==============  ==============  ==============  ==============  ==============
-``clk``         719.6 ps        442.2 ps        739.3 ps        454.7 ps
-``ring_clk``    522.3 ps        337.0 ps        528.4 ps        341.2 ps
+``clk``         705.9 ps        431.0 ps        714.5 ps        436.0 ps
+``ring_clk``    521.9 ps        335.2 ps        524.2 ps        336.7 ps
 ==============  ==============  ==============  ==============  ==============
 
 In scan shift ``scan_en`` is high, and it must be low in functional operation.
