@@ -110,6 +110,8 @@ t10     rip_top     t9, arbiter padding 3 sites       +18.6      0          +9.2
 eb29    rip_top     eb28's patch on t10               -36.1      -63.6      +9.8       n/a       n/a     n/a          50325ff [29]
 eb30    rip_top     ECO b on the span difference      -73.1      -167.4     +9.9       n/a       n/a     n/a          50325ff [29]
 eb31    rip_top     ECO b, rewire gates unpadded      +6.9       0          +9.6       n/a       n/a     n/a          9b3c3ec
+m9      most        eight levels on t9, record [30]   +23.5      0          +3.95      n/a       0       n/a          c6d7052
+m10     all         empty build, record [31]          +23.5      0          +3.95      n/a       0       n/a          c6d7052
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -163,6 +165,16 @@ sign-off of the ECO-b top failed only ``levels`` (``make_signoff_m8.rst``).
 [29] Trials in a working tree after that commit (``rip_top_t9.rst``,
 section 2, and ``eco_b.rst``, section 8); the WNS is the router's after
 routing and the repair stage.
+[30] The lowest setup is that of the ECO-b tops and the lowest hold that of
+the partitions; the base top reads +35.2 ps and +4.29 ps. A first sign-off of
+the top failed only ``levels``, and one of the ECO-b top was stopped by two
+make calls racing on the build's stamp files; the run was cut off with its
+build before the last four configurations (``make_signoff_m9.rst``).
+[31] Every layout built again from an empty build folder, to the DEF files of
+run m9; the lowest setup is that of the ECO-b tops and the lowest hold that
+of the partitions. A first sign-off of the ECO-b top with the ECO-a
+partitions stopped at once on a missing make rule, mended in commit 3b31a79
+(``make_signoff_m9.rst``).
 
 2  Records
 ==========
@@ -196,6 +208,7 @@ routing and the repair stage.
 * ``make_signoff_m7.rst``: the record run of every top on layout t8 and their own checks.
 * ``make_signoff_m8.rst``: the record run of the four ECO-b tops on the mended wait (eb25) and their own checks.
 * ``rip_top_t9.rst``: the top laid out again with the header watch (t9), and a trial with more room beside the arbiter (t10).
+* ``make_signoff_m9.rst``: the record runs of every level on layout t9 (m9, cut off, and m10 from an empty build folder) and their own checks.
 
 3  Release 1.0
 ==============

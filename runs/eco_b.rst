@@ -502,8 +502,8 @@ and its ECO stage:
 With the sign-off command's timing eb31 read +23.5 ps of setup and +4.45 ps
 of hold (``--only parasitics,slack``). Its worst path still runs from a wait
 register through the OAI21 and the issue to ``before_oldest[3]``, whose
-compare synthesis builds after the knot write's select. Run m9 signed it off
-(``make_signoff_m9.rst``).
+compare synthesis builds after the knot write's select. Runs m9 and m10
+signed it off (``make_signoff_m9.rst``).
 
 The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
 from the DEFs of t9 and eb31) shows the centre of the top between the knot

@@ -61,4 +61,5 @@ sites.
 3  Sign-off
 ===========
 
-Run m9 signed off t9 and every top built on it (``make_signoff_m9.rst``).
+Runs m9 and m10 signed off t9 and every top built on it, and run m10 built
+t9 again from an empty build folder to the same DEF (``make_signoff_m9.rst``).
