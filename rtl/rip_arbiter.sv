@@ -50,8 +50,12 @@ module rip_arbiter (
     logic [3:0]       watch_header;
     logic [3:0]       expect_header;
     logic [3:0]       header_taken;
+    logic [3:0]       header_stale;
     logic [3:0][31:0] header_base;
     logic [31:0]      window_base;
+    logic             knots_stored;
+
+    assign knots_stored = count != 9'd0;
 
     always_ff @(posedge clk) begin
         watch_last   <= pt_last;
@@ -80,12 +84,25 @@ module rip_arbiter (
             end
         end
 
+        // With no knot stored, NEWEST names no knot of the coming store, so
+        // a header taken then follows the window base until the first cycle
+        // with a knot.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                header_stale[sensor] <= 1'b0;
+            end else if (header_taken[sensor]) begin
+                header_stale[sensor] <= !knots_stored;
+            end else if (knots_stored) begin
+                header_stale[sensor] <= 1'b0;
+            end
+        end
+
         // The request of this header reaches the input register two cycles
         // later at the earliest, and the next header is taken no earlier
         // than that cycle, so one register per stream holds the base.
         rip_clock_gate u_header_gate (
             .clk     (clk),
-            .enable  (header_taken[sensor]),
+            .enable  (header_taken[sensor] | header_stale[sensor]),
             .scan_en (scan_en),
             .gclk    (header_clk)
         );
@@ -141,14 +158,33 @@ module rip_arbiter (
     // and u is the top 16 of the K low bits, left-aligned.
     for (genvar sensor = 0; sensor < 4; sensor++) begin : g_pending
         logic        pend_clk;
+        logic        seg_clk;
+        logic        pend_stale;
+        logic        replace;
         logic [31:0] input_seg;
-        logic [31:0] input_offset;
+        logic [31:0] place_seg;
+        logic [31:0] place_offset;
         logic [31:0] seg_value;
         logic [15:0] u_value;
         logic        frame_value;
 
+        // A request placed from a stale header base is placed again from the
+        // base taken in the first cycle with a knot. Its segment keeps the
+        // residue of n, so the window gives the same n' as from its time.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                pend_stale <= 1'b0;
+            end else if (input_valid[sensor]) begin
+                pend_stale <= header_stale[sensor];
+            end else if (!header_stale[sensor]) begin
+                pend_stale <= 1'b0;
+            end
+        end
+
+        assign replace      = pend_stale & !header_stale[sensor];
         assign input_seg    = input_time[sensor] >> knot_shift;
-        assign input_offset = (input_seg - header_base[sensor]) & window_mask;
+        assign place_seg    = input_valid[sensor] ? input_seg : seg_value;
+        assign place_offset = (place_seg - header_base[sensor]) & window_mask;
 
         rip_clock_gate u_pend_gate (
             .clk     (clk),
@@ -157,8 +193,18 @@ module rip_arbiter (
             .gclk    (pend_clk)
         );
 
+        rip_clock_gate u_seg_gate (
+            .clk     (clk),
+            .enable  (input_valid[sensor] | replace),
+            .scan_en (scan_en),
+            .gclk    (seg_clk)
+        );
+
+        always_ff @(posedge seg_clk) begin
+            seg_value <= header_base[sensor] + place_offset;
+        end
+
         always_ff @(posedge pend_clk) begin
-            seg_value   <= header_base[sensor] + input_offset;
             u_value     <= 16'({input_time[sensor], 16'd0} >> knot_shift);
             frame_value <= input_frame[sensor];
         end

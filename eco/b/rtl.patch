@@ -1,5 +1,5 @@
 diff --git a/rtl/rip_arbiter.sv b/rtl/rip_arbiter.sv
-index 23e84b9..23eb9ec 100644
+index 950d83b..d04603d 100644
 --- a/rtl/rip_arbiter.sv
 +++ b/rtl/rip_arbiter.sv
 @@ -33,6 +33,7 @@ module rip_arbiter (
@@ -10,7 +10,7 @@ index 23e84b9..23eb9ec 100644
      output logic [7:0]       request_in_use,
      output logic [3:0]       sensor_frame
  );
-@@ -130,6 +131,10 @@ module rip_arbiter (
+@@ -147,6 +148,10 @@ module rip_arbiter (
      logic [3:0][31:0] pend_seg;
      logic [3:0][15:0] pend_u;
      logic [3:0]       pend_frame;
@@ -21,15 +21,15 @@ index 23e84b9..23eb9ec 100644
      logic [1:0]       grant;
      logic             issue;
  
-@@ -146,6 +151,7 @@ module rip_arbiter (
+@@ -167,6 +172,7 @@ module rip_arbiter (
          logic [31:0] seg_value;
          logic [15:0] u_value;
          logic        frame_value;
 +        logic        fraction_value;
  
-         assign input_seg    = input_time[sensor] >> knot_shift;
-         assign input_offset = (input_seg - header_base[sensor]) & window_mask;
-@@ -163,9 +169,15 @@ module rip_arbiter (
+         // A request placed from a stale header base is placed again from the
+         // base taken in the first cycle with a knot. Its segment keeps the
+@@ -209,9 +215,15 @@ module rip_arbiter (
              frame_value <= input_frame[sensor];
          end
  
@@ -48,7 +48,7 @@ index 23e84b9..23eb9ec 100644
  
          always_ff @(posedge clk) begin
              if (!rst_n) begin
-@@ -210,12 +222,16 @@ module rip_arbiter (
+@@ -256,12 +268,16 @@ module rip_arbiter (
      // Round robin
      // ------------------------------------------------------------------------
  
@@ -66,7 +66,7 @@ index 23e84b9..23eb9ec 100644
                  grant = last_served + 2'(step) + 2'd1;
              end
          end
-@@ -274,6 +290,13 @@ module rip_arbiter (
+@@ -320,6 +336,13 @@ module rip_arbiter (
      assign oldest_limit      = 33'sd2 - 33'(usable);
      assign oldest_limit_next = 33'sd3 - 33'(usable_next);
  
@@ -80,7 +80,7 @@ index 23e84b9..23eb9ec 100644
      for (genvar sensor = 0; sensor < 4; sensor++) begin : g_check
          logic [31:0]        distance;
          logic signed [32:0] distance_signed;
-@@ -281,6 +304,10 @@ module rip_arbiter (
+@@ -327,6 +350,10 @@ module rip_arbiter (
          logic               past_next;
          logic               before_now;
          logic               before_next;
@@ -91,7 +91,7 @@ index 23e84b9..23eb9ec 100644
  
          assign distance        = pend_seg[sensor] - newest;
          assign distance_signed = 33'($signed(distance));
-@@ -290,18 +317,35 @@ module rip_arbiter (
+@@ -336,18 +363,35 @@ module rip_arbiter (
          assign before_now  = distance_signed < oldest_limit;
          assign before_next = distance_signed < oldest_limit_next;
  
@@ -129,7 +129,7 @@ index 23e84b9..23eb9ec 100644
      assign req_sensor = grant;
      assign req_frame  = pend_frame[grant];
  
-@@ -326,4 +370,27 @@ module rip_arbiter (
+@@ -372,4 +416,27 @@ module rip_arbiter (
          end
      end
  
