@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=frames +seed=1",
-      "+test=knots,deferred,held +seed=1",
+      "+test=knots,deferred,held,base_stale,newest_sign,base_rewrite +seed=1",
       "+test=banks +seed=1",
       "+test=contention +seed=1",
       "+test=ring +seed=1",

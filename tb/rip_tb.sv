@@ -229,6 +229,10 @@ module rip_tb;
   rip_image_model image [4];
   logic [63:0]    exp_words [4][$];
 
+  // headers taken while the store was empty, the last in ing_queue, which
+  // the next knot places
+  int             unplaced_headers [4];
+
   // a frame whose outcome has two allowed forms
   bit             race_armed [4];
   pose_t          race_pose_a [4];
@@ -241,9 +245,10 @@ module rip_tb;
   int             race_alt_taken = 0;
   int             race_main_taken = 0;
 
-  // the header whose request the stimulus holds back past the next knot
+  // the header whose request the stimulus holds back past a given knot
   bit             late_armed [4];
   logic [31:0]    late_stamp [4];
+  logic [31:0]    late_knot [4];
 
   // partition configuration
   logic [15:0] cfg_az_origin [4];
@@ -436,6 +441,7 @@ module rip_tb;
         ref_pose[s][0] = identity_pose();
         ref_pose[s][1] = identity_pose();
         ing_queue[s].delete();
+        unplaced_headers[s] = 0;
         exp_words[s].delete();
         frame_labels[s].delete();
         frame_has_alt[s].delete();
@@ -480,8 +486,16 @@ module rip_tb;
       end
       knot_store[segment[7:0]] = '{quat: knot_beats[0], delta: knot_beats[1], pos: knot_beats[2]};
       knot_stored_at.push_back(cycle);
-      knot_newest_before.push_back(knot_newest);
-      for (int s = 0; s < 4; s++) late_armed[s] = 0;
+
+      // The first knot of an empty store places every header taken before
+      // it, so a header taken just before that knot is placed the same way.
+      if (knot_count == 0) begin
+        knot_newest_before.push_back(segment);
+        for (int s = 0; s < 4; s++) place_unplaced(s, segment);
+      end else begin
+        knot_newest_before.push_back(knot_newest);
+      end
+      for (int s = 0; s < 4; s++) if (segment == late_knot[s]) late_armed[s] = 0;
       knot_newest = segment;
       if (diff != 0) begin
         knot_count = 1;
@@ -539,10 +553,15 @@ module rip_tb;
 
     // n' from NEWEST in the cycle after the header. A knot whose last beat
     // came up to NEWEST_LAG cycles before may or may not be in it, so the
-    // stimulus must not let such a knot move n'.
+    // stimulus must not let such a knot move n'. A header taken while the
+    // store is empty is placed later, from the NEWEST of its next knot.
     function automatic logic [31:0] place_header(input int s, input logic [31:0] t);
       logic [31:0] placed = model_place(t, k_shift, knot_newest);
       logic [31:0] other;
+      if (knot_count == 0) begin
+        unplaced_headers[s]++;
+        return 32'h0;
+      end
       while (knot_stored_at.size() > 0 && knot_stored_at[0] < cycle - NEWEST_LAG) begin
         void'(knot_stored_at.pop_front());
         void'(knot_newest_before.pop_front());
@@ -554,6 +573,17 @@ module rip_tb;
                          cycle - knot_stored_at[i], other, placed));
       end
       return placed;
+    endfunction
+
+    function automatic void place_unplaced(input int s, input logic [31:0] newest);
+      for (int i = ing_queue[s].size() - 1; i >= 0 && unplaced_headers[s] > 0; i--) begin
+        logic [96:0] beat = ing_queue[s][i];
+        if (beat[63] && !beat[64]) begin
+          beat[96:65] = model_place(beat[31:0], k_shift, newest);
+          ing_queue[s][i] = beat;
+          unplaced_headers[s]--;
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -2417,6 +2447,7 @@ module rip_tb;
       queue_eof(0);
       frame_labels[0].push_back($sformatf("%s, t %h", what, late_time));
       late_stamp[0] = late_time;
+      late_knot[0] = newest + 1;
       late_armed[0] = 1;
 
       // Headers at first_header and two cycles later, the knot's last beat
@@ -2530,6 +2561,251 @@ module rip_tb;
       for (int s = 0; s < 4; s++)
         if (frame_labels[s].size() != 0)
           fail($sformatf("partition %0d: %0d labelled frames were not read out", s, frame_labels[s].size()));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: headers taken while the knot store is empty
+    // ------------------------------------------------------------------------
+
+    // A point inside the standard cell map, so that every group marks the image
+    function automatic logic [63:0] inside_point();
+      return make_point(rand_real(0.0, TWO_PI), rand_real(-0.4, 0.2), rand_real(2.0, 30.0));
+    endfunction
+
+    // One group of 30 to 60 points a partition in segment B + 1, then the marker
+    task automatic empty_store_groups(input logic [31:0] base, input string what);
+      for (int s = 0; s < 4; s++) begin
+        for (int i = rand_range(30, 60); i > 0; i--) group_points.push_back(inside_point());
+        queue_group(s, stamp(base + 32'd1, rand_real(0.05, 0.95)), 1'b1);
+        queue_eof(s);
+        frame_labels[s].push_back($sformatf("%s, partition %0d", what, s));
+      end
+    endtask
+
+    // Every partition holds its first request for want of four knots, with a
+    // second header deferred behind it where deferred is set.
+    task automatic check_empty_store_wait(input bit deferred, input int headers, input string what);
+      logic [15:0] expected = deferred ? 16'h0030 : 16'h0020;
+      batch_size = 4;
+      for (int s = 0; s < 4; s++) begin
+        batch_node[s] = node_of(s);
+        batch_addr[s] = P_STATUS;
+      end
+      ring_read_batch();
+      for (int s = 0; s < 4; s++) begin
+        if ((batch_value[s] & 16'h0030) != expected)
+          fail($sformatf("%s: partition %0d STATUS reads %h before the knots", what, s, batch_value[s]));
+        if (unplaced_headers[s] != headers)
+          fail($sformatf("%s: model holds %0d headers of partition %0d unplaced, expected %0d", what,
+                         unplaced_headers[s], s, headers));
+      end
+      check_register(TOP_NODE, T_KNOT_COUNT, 16'd0, 16'hFFFF, $sformatf("KNOT_COUNT before the knots (%s)", what));
+    endtask
+
+    task automatic check_placed(input int s, input logic [31:0] segment, input int headers, input string what);
+      int found = 0;
+      for (int i = 0; i < ing_queue[s].size(); i++) begin
+        logic [96:0] beat = ing_queue[s][i];
+        if (beat[63] && !beat[64]) begin
+          found++;
+          if (beat[96:65] != segment)
+            fail($sformatf("%s: model places t %h of partition %0d at %h, expected %h", what, beat[31:0], s,
+                           beat[96:65], segment));
+        end
+      end
+      if (found != headers)
+        fail($sformatf("%s: model holds %0d headers of partition %0d after knot B, expected %0d", what, found, s,
+                       headers));
+    endtask
+
+    function automatic bit frames_read();
+      if (!streams_sent()) return 0;
+      for (int s = 0; s < 4; s++)
+        if (ing_queue[s].size() > 0 || exp_words[s].size() > 0 || read_index[s] != 0 || frame_labels[s].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // Knots B to B + 5. Knot B places every waiting header, and the requests
+    // issue once B + 3 is stored. Every frame must be read out within limit
+    // cycles of the knot stream's last beat, so a request that waits for a
+    // knot beyond B + 5 fails here. Returns the cycles from the model's
+    // store of B + 3 to that of B + 4.
+    task automatic empty_store_knots(input logic [31:0] base, input logic [31:0] segment, input int headers,
+                                     input int limit, input string what, output longint fourth_after);
+      longint third = -1;
+      queue_knot(base);
+      wait_knots_sent(400);
+      for (int s = 0; s < 4; s++) check_placed(s, segment, headers, what);
+
+      queue_knots(base + 32'd1, 5);
+      for (int waited = 0; waited < 400 && knot_newest != base + 32'd4; waited++) begin
+        @(negedge clk);
+        if (knot_newest == base + 32'd3 && third < 0) third = cycle;
+      end
+      fourth_after = cycle - third;
+      wait_knots_sent(400);
+
+      while (!frames_read() && cycle < kn_last_beat_cycle + limit) @(negedge clk);
+      if (frames_read()) begin
+        $display("%s: frames read out %0d cycles after the last knot", what, cycle - kn_last_beat_cycle);
+      end else begin
+        for (int s = 0; s < 4; s++)
+          if (ing_queue[s].size() > 0 || exp_words[s].size() > 0)
+            fail($sformatf("%s: partition %0d has not read out its frame %0d cycles after the last knot", what, s,
+                           limit));
+      end
+      if (flags != 0) fail($sformatf("%s: model flags %b", what, flags));
+      check_top_registers();
+      check_partition_registers();
+    endtask
+
+    // Six one-point groups a partition in segment B + 2, two headers without
+    // points and the marker, all sent after reset before any knot. The first
+    // two headers of each partition are taken while COUNT is 0, one request
+    // outstanding and one deferred, and knot B places them at B + 2.
+    //
+    // Partition 0's first request issues in the cycle after B + 3 is stored,
+    // so it needs knot B + 4 and is clamped to NEWEST - 2 with u = 0xFFFF.
+    // Every other request issues one interval I or more later, once B + 4 is
+    // stored, and is evaluated at B + 2 with its own u. That holds while the
+    // last beat of B + 4 follows that of B + 3 by at most 6 cycles, since
+    // NEWEST_LAG + 6 is below I + 1.
+    //
+    // Each partition's six poses follow one another, up to L + 3 I = 115
+    // cycles apart, so the frames are read out within 16 + 6 * 115 + 2,048
+    // readout cycles and 250 for the points and the marker, rounded up to
+    // 3,100 cycles of the last knot.
+    task automatic test_base_stale();
+      logic [31:0] base = 32'h0000_22AB;
+      logic [31:0] stamps [4][6];
+      longint      fourth_after;
+      bit          wait_knots;
+      logic [31:0] segment;
+      logic [15:0] u;
+      bit          clamp_old;
+      string       what = "K 20, B 000022ab, groups at B + 2 taken after reset";
+
+      traj_yaw_rate = 0.25;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      traj_origin = base;
+      bring_up();
+      top_write(T_CTRL, 16'd20);
+      top_write(T_KNOT_BASE_LO, base[15:0]);
+      top_write(T_KNOT_BASE_HI, base[31:16]);
+      configure_all(16'hEC00, 7);
+
+      for (int s = 0; s < 4; s++) begin
+        for (int g = 0; g < 6; g++) begin
+          stamps[s][g] = stamp(base + 32'd2, 0.04 + 0.15 * g + 0.03 * s);
+          group_points.push_back(inside_point());
+          queue_group(s, stamps[s][g], 1'b1);
+        end
+        pt_queue[s].push_back({1'b1, make_header(rand32(), 1'b0, 1'b0)});
+        pt_queue[s].push_back({1'b1, make_header(rand32(), 1'b1, 1'b0)});
+        queue_eof(s);
+        frame_labels[s].push_back($sformatf("%s, partition %0d", what, s));
+      end
+      start_streams();
+      wait_cycles(500);
+      check_empty_store_wait(1, 2, what);
+
+      // model outcome of the first request and of a later one
+      model_span(stamps[0][0], 20, base + 32'd2, base + 32'd3, 4, wait_knots, segment, u, clamp_old);
+      if (wait_knots || segment != base + 32'd1 || u != 16'hFFFF || clamp_old)
+        fail($sformatf("model takes the first request at B + 2 with B + 3 stored to segment %h u %h, wait %b%s",
+                       segment, u, wait_knots, clamp_old ? " and CLAMP_OLD" : ""));
+      model_span(stamps[1][0], 20, base + 32'd2, base + 32'd4, 5, wait_knots, segment, u, clamp_old);
+      if (wait_knots || segment != base + 32'd2 || u != model_u(stamps[1][0], 20) || clamp_old)
+        fail($sformatf("model takes a request at B + 2 with B + 4 stored to segment %h u %h, wait %b%s",
+                       segment, u, wait_knots, clamp_old ? " and CLAMP_OLD" : ""));
+
+      // judged with knot B + 4: partition 0's second header, the first of the others
+      late_stamp[0] = stamps[0][1];
+      for (int s = 1; s < 4; s++) late_stamp[s] = stamps[s][0];
+      for (int s = 0; s < 4; s++) begin
+        late_knot[s] = base + 32'd4;
+        late_armed[s] = 1;
+      end
+
+      empty_store_knots(base, base + 32'd2, 2, 3100, what, fourth_after);
+      if (fourth_after > 6)
+        fail($sformatf("%s: knot B + 4 stored %0d cycles after B + 3, more than 6", what, fourth_after));
+    endtask
+
+    // One group a partition in segment B + 1, sent after reset before any
+    // knot. From the NEWEST of 0 the segment would be placed far past NEWEST
+    // at K = 20 and K = 24, and far below OLDEST at K = 16, 28 and 31, once
+    // the knots are stored. Each request issues with B + 3 or a later knot
+    // stored and is evaluated at B + 1. The frames are read out within
+    // 16 + 3 I + L + 60 points + 2,048 readout cycles and 250 for the
+    // pipeline and the marker, rounded up to 2,500 cycles of the last knot.
+    task automatic newest_case(input int k, input logic [31:0] base);
+      longint fourth_after;
+      string  what = $sformatf("K %0d, B %h, group at B + 1 taken after reset", k, base);
+      traj_origin = base;
+      bring_up();
+      top_write(T_CTRL, 16'(k));
+      top_write(T_KNOT_BASE_LO, base[15:0]);
+      top_write(T_KNOT_BASE_HI, base[31:16]);
+      configure_all(16'hEC00, 7);
+      empty_store_groups(base, what);
+      start_streams();
+      wait_cycles(600);
+      check_empty_store_wait(0, 1, what);
+      empty_store_knots(base, base + 32'd1, 1, 2500, what, fourth_after);
+    endtask
+
+    task automatic test_newest_sign();
+      int          shifts [5] = '{20, 16, 24, 28, 31};
+      logic [31:0] bases [5] = '{32'hDA6F_BBD6, 32'h24C2_C1DB, 32'h9E37_79B9, 32'h3C6E_F372, 32'h7F4A_7C15};
+      traj_yaw_rate = 0.25;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      foreach (shifts[i]) begin
+        if (i > 0) reset_between_tests();
+        newest_case(shifts[i], bases[i]);
+      end
+    endtask
+
+    // A frame at knots up to a former NEWEST is read out, then KNOT_BASE is
+    // written, which empties the store and leaves NEWEST as it was. One
+    // group a partition follows in segment B + 1 of the new base, and the
+    // knots from B after it. Bound as in newest_case.
+    task automatic rewrite_case(input logic [31:0] former, input logic [31:0] base);
+      longint fourth_after;
+      string  what = $sformatf("K 20, KNOT_BASE %h written at NEWEST %h, group at B + 1", base, former);
+      traj_origin = former - 32'd5;
+      bring_up();
+      load_knots(former - 32'd5, 6);
+      configure_all(16'hEC00, 7);
+      for (int s = 0; s < 4; s++) begin
+        view_points(20, 1.0, 40.0);
+        queue_group(s, stamp(former - 32'd2, rand_real(0.05, 0.95)), 1'b1);
+        queue_eof(s);
+      end
+      start_streams();
+      wait_idle(6000);
+
+      traj_origin = base;
+      top_write(T_KNOT_BASE_LO, base[15:0]);
+      top_write(T_KNOT_BASE_HI, base[31:16]);
+      check_register(TOP_NODE, T_NEWEST_LO, former[15:0], 16'hFFFF, $sformatf("NEWEST_LO after the write (%s)", what));
+      check_register(TOP_NODE, T_NEWEST_HI, former[31:16], 16'hFFFF, $sformatf("NEWEST_HI after the write (%s)", what));
+      empty_store_groups(base, what);
+      wait_cycles(600);
+      check_empty_store_wait(0, 1, what);
+      empty_store_knots(base, base + 32'd1, 1, 2500, what, fourth_after);
+    endtask
+
+    task automatic test_base_rewrite();
+      traj_yaw_rate = 0.25;
+      traj_tilt = 0.02;
+      traj_move = 10.0;
+      rewrite_case(32'h59B8_7DE4, 32'h19B9_3318);
+      reset_between_tests();
+      rewrite_case(32'hAAFD_B50A, 32'hEAFD_E8A9);
     endtask
 
     // ------------------------------------------------------------------------
@@ -3401,6 +3677,9 @@ module rip_tb;
         "knots":       bench.test_knots();
         "deferred":    bench.test_deferred();
         "held":        bench.test_held();
+        "base_stale":  bench.test_base_stale();
+        "newest_sign": bench.test_newest_sign();
+        "base_rewrite": bench.test_base_rewrite();
         "banks":       bench.test_banks();
         "contention":  bench.test_contention();
         "ring":        bench.test_ring();
