@@ -332,9 +332,9 @@ is covered as listed.
 -----------------------------------
 
 The cases below were found in the top's pose-request path after the design
-had been laid out and signed off. P1, P2 and P4 were mended in the RTL of the
-top and of ECO b's patch, and the top was laid out again each time. P3 lay in
-ECO b's change alone, and the mend of P4 covers it.
+had been laid out and signed off. P1, P2, P4 and P5 were mended in the RTL of
+the top and of ECO b's patch, and the top was laid out again each time. P3 lay
+in ECO b's change alone, and the mend of P4 covers it.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +403,19 @@ ECO b's change alone, and the mend of P4 covers it.
      - ``deferred`` at K = 20, 24, 27, 28 and 30 and ``held`` at K = 27 and
        28 in every list, ``header_k31`` in the ECO-b lists, and
        ``test-eco-b-wait`` with held requests
+   * - P5
+     - After reset, with K = 20 and ``KNOT_BASE`` = 0xDA6FBBD6, a group in
+       segment B + 1 sent before the first knot: its header is taken while
+       COUNT is 0 and NEWEST is 0, so n' is placed at 0xFFFFFBD7, far from
+       the knots stored next. The base top clamped it to NEWEST - 2 with
+       u = 0xFFFF, and the ECO-b top held all four partitions' groups for
+       good. With n' - NEWEST negative (K = 16), and after a write of
+       ``KNOT_BASE_HI``, which leaves NEWEST at the former newest knot, the
+       requests were clamped to OLDEST + 1 with ``CLAMP_OLD``.
+     - Serious
+     - A header taken while no knot is stored is placed from the NEWEST of
+       the first later cycle with COUNT not 0, and a request already pending
+       by then is placed again in that way (Narew-RIP Interface
+       Specification, section 7.1).
+     - ``base_stale``, ``newest_sign`` at K = 16, 20, 24, 28 and 31 and
+       ``base_rewrite`` in every list

@@ -397,8 +397,9 @@ n' + 2, with the segment n' and the position u given below. The timestamp
 gives n' only modulo 2\ :sup:`32 - K`, so n' is placed in the store's 32-bit
 numbering as the one segment with that residue inside a window of
 2\ :sup:`32 - K` segments that ends at NEWEST + E. NEWEST here is its value in
-the cycle after the one in which the header beat is taken at ``ptN``. The top
-watches each point stream for this. n' then stays as placed, however many
+the cycle after the one in which the header beat is taken at ``ptN``, or, if
+COUNT is 0 in that cycle, its value in the first later cycle with COUNT not 0.
+The top watches each point stream for this. n' then stays as placed, however many
 knots are stored while the request is held in the deferred-request register or
 pending at the arbiter.
 

@@ -343,9 +343,11 @@ no request issues until four knots are stored.
 The arbiter holds one pending request per partition and serves them round-robin.
 It follows each point stream at the pins as the partition's ingress takes it,
 and keeps the newest knot's segment of the cycle after each header with points.
-The request's segment is placed from that value when the request enters the
-pending register, so knots stored while a request is held in its partition do
-not move it. At issue the arbiter compares the four knots that the request
+A header taken while no knot is stored takes it from the first later cycle
+with a knot instead. The request's segment is placed from that value when the
+request enters the pending register, or when that first knot is stored if the
+request is pending by then, so knots stored while a request is held in its
+partition do not move it. At issue the arbiter compares the four knots that the request
 needs with the stored span. A request waits while fewer than four knots are stored. A request that
 needs a knot past the newest one is clamped to the last segment with u at its
 maximum. A request that needs a knot older than the oldest usable one is
@@ -937,7 +939,8 @@ it sets the sticky flag ``KNOT_WAIT`` when it starts to wait. A request whose
 four knots are usable is therefore never held.
 
 The wait compares n' with the NEWEST of the cycle being checked, and n' stays
-as it was placed when the header was taken, whatever knots are stored while the
+as it was placed when the header was taken (or, with no knot stored then, when
+the first knot was stored), whatever knots are stored while the
 request is held in its partition or pending at the arbiter. At every K from 1
 to 31 a waiting request therefore resumes once knot n' is stored, or knot
 n' - 1 when none of the K low bits of t is set, and the base rules then clamp
