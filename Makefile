@@ -287,6 +287,19 @@ bench:
 	    test "$$result" = "BENCH PASS" || exit 1; \
 	done
 
+# The arbiter alone against its placement of headers taken around the first
+# knot after reset or a store clear.
+HEADER_STALE_TEST_SRC = rtl/rip_arbiter.sv rtl/rip_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: test-header-stale
+
+test-header-stale: tests/header_stale_test.sv
+	@mkdir -p build/rip_top/header_stale
+	$(SIMULATE) header_stale_test tests/header_stale_test.sv $(HEADER_STALE_TEST_SRC) > build/rip_top/header_stale/test.log 2>&1; \
+	result=$$(tail -n 1 build/rip_top/header_stale/test.log); \
+	echo "test-header-stale: $$result"; \
+	test "$$result" = "BENCH PASS"
+
 lint:
 	$(LINT) rip_top $(addprefix --ours ,$(MODELS)) $(TOP_RTL)
 
@@ -296,7 +309,7 @@ lint:
 CI_TARGETS = ci-function-part ci-function-top ci-model place-part ci-floorplan \
              check-util-part prove-part ci-early-part synth-top ci-early-top ci-reset-x \
              ci-spline ci-release-runs ci-extraction-source ci-eco-patch prove-eco-b-wait \
-             test-eco-b-wait bench-eco-b
+             test-eco-b-wait test-header-stale test-header-stale-eco-b bench-eco-b
 
 .PHONY: ci signoff-ci $(filter ci-%,$(CI_TARGETS))
 

@@ -95,6 +95,18 @@ test-eco-b-wait: build/eco_b/src/.patched tests/eco_b_wait_test.sv
 	echo "test-eco-b-wait: $$result"; \
 	test "$$result" = "BENCH PASS"
 
+# ------------------------------------------------------------------ ECO b: header placement of the arbiter alone
+# The placement test of the base arbiter on the patched one. With +eco_b its
+# reference also holds back a request more than one knot interval past NEWEST.
+.PHONY: test-header-stale-eco-b
+
+test-header-stale-eco-b: build/eco_b/src/.patched tests/header_stale_test.sv
+	@mkdir -p build/eco_b/header_stale
+	$(SIMULATE) header_stale_test tests/header_stale_test.sv $(ECO_B_WAIT_TEST_SRC) +eco_b > build/eco_b/header_stale/test.log 2>&1; \
+	result=$$(tail -n 1 build/eco_b/header_stale/test.log); \
+	echo "test-header-stale-eco-b: $$result"; \
+	test "$$result" = "BENCH PASS"
+
 # ------------------------------------------------------------------ ECO a: synthesis
 # The patched partition is synthesized with the base's script and settings.
 # The stamp hashes the patched sources, so a change of the testbench patch
