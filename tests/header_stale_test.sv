@@ -398,8 +398,11 @@ module header_stale_test;
     return stale + 32'(offset) + distance - 32'(step);
   endfunction
 
-  // Segment step above the first knot, usable once SPAN_KNOTS are stored
+  // Segment step above the first knot, usable once SPAN_KNOTS are stored. At
+  // K = 31 it is 1, the lower end of the first knot's window, so a header
+  // placed one knot later shows in req_seg.
   function automatic int span_step(input int k);
+    if (k == 31) return 1;
     return (k >= 24) ? random_range(1, 2) : random_range(1, SPAN_KNOTS - 3);
   endfunction
 
@@ -592,6 +595,35 @@ module header_stale_test;
     run_scenario(k);
   endtask
 
+  // Headers around the clearing write itself. One taken in the cycle before
+  // the write still sees COUNT not 0 in the next cycle and is placed from the
+  // former NEWEST, and one taken in the write's cycle waits for the new knot.
+  task automatic run_clear_edge(input int k, input int d, input int request, input int index);
+    int          s = index % 4;
+    int          clear = 20;
+    int          first_write = 30;
+    int          step = span_step(k);
+    logic [31:0] base;
+    int          last_write;
+
+    clear_plan();
+    plan_base[0] = random32();
+    void'(add_knots(2, 6));
+    plan_clear = clear;
+    base = far_base(plan_base[0] + 32'd5, stale_offset(k, index % 2 == 1), step, k);
+    plan_base[1] = base;
+
+    plan_header[s][0] = clear + d;
+    plan_points[s][0] = 1 + index % 4;
+    plan_request[s][0] = request;
+    plan_time[s][0] = timestamp(base + 32'(step), k);
+    last_write = add_knots(first_write, SPAN_KNOTS);
+    plan_ready = last_write + 2;
+    plan_length = last_write + 4;
+    scenario = $sformatf("clearing write, K %0d, header %0d, request at %0d, sensor %0d", k, d, request, s);
+    run_scenario(k);
+  endtask
+
   task automatic case_first_knot();
     int index = 0;
     int requests [$];
@@ -605,6 +637,15 @@ module header_stale_test;
             run_first_knot(case1_k[i], after_clear, d, requests[j], index);
             index++;
           end
+        end
+      end
+    end
+    foreach (case1_k[i]) begin
+      for (int d = -3; d <= 3; d++) begin
+        requests = '{20 + d + 2, 29, 33};
+        foreach (requests[j]) begin
+          run_clear_edge(case1_k[i], d, requests[j], index);
+          index++;
         end
       end
     end
