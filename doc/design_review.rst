@@ -418,4 +418,5 @@ in ECO b's change alone, and the mend of P4 covers it.
        by then is placed again in that way (Narew-RIP Interface
        Specification, section 7.1).
      - ``base_stale``, ``newest_sign`` at K = 16, 20, 24, 28 and 31 and
-       ``base_rewrite`` in every list
+       ``base_rewrite`` in every list, and ``test-header-stale`` with headers
+       in each cycle around the first knot and the clearing write
