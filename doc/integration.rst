@@ -113,7 +113,7 @@ Clock           Functional      Scan shift   Source
 
 The insertion delay of each clock, from the pin to the top's registers, is
 given below as the mean clock arrival that the sign-off command's clock check
-reported in run m9, for the base top's layout t9 and for the ECO-b top built
+reported in run m11, for the base top's layout t11 and for the ECO-b top built
 on it. Registers inside the partitions are not counted. The tops with ECO-a
 and ECO-c partitions use the layout of the top they are built on and read the
 same.
@@ -121,8 +121,8 @@ same.
 ==============  ==============  ==============  ==============  ==============
 Clock           Base top, SS    Base top, FF    ECO-b top, SS   ECO-b top, FF
 ==============  ==============  ==============  ==============  ==============
-``clk``         705.9 ps        431.0 ps        714.5 ps        436.0 ps
-``ring_clk``    521.9 ps        335.2 ps        524.2 ps        336.7 ps
+``clk``         719.0 ps        443.9 ps        725.8 ps        447.8 ps
+``ring_clk``    519.8 ps        333.5 ps        523.7 ps        336.2 ps
 ==============  ==============  ==============  ==============  ==============
 
 In scan shift ``scan_en`` is high, and it must be low in functional operation.

@@ -505,11 +505,63 @@ register through the OAI21 and the issue to ``before_oldest[3]``, whose
 compare synthesis builds after the knot write's select. Runs m9 and m10
 signed it off (``make_signoff_m9.rst``).
 
+The picture of eb31 was replaced by that of eb32 (section 9).
+
+9  ECO b on layout t11, eb32
+============================
+
+The top was laid out again as t11 (``rip_top_t11.rst``), whose arbiter places
+a header taken while no knot is stored from the first cycle with a knot.
+ECO b's RTL patch was rebased on that arbiter in commit fe02c3c. Its hunks
+are unchanged, and only their context moved around the pending segment
+register, which now has a clock gate of its own. The change points of
+``eco/b/patch.txt`` are those of eb31. eb32 is the first run of ``make
+route-eco-b`` on t11, and was kept. The patch:
+
+::
+
+   rewired nets      4
+   rewired loads     13
+   new registers     18
+   endpoints compared 7953
+   endpoints changed 1
+   copied cells      973
+   base nets read    487
+   shared D inputs   4
+   proven reuse      5 (60 pairs proven, 37 refuted, 4 checker runs)
+   check             8192 new patterns, 0 endpoints differ
+
+and its ECO stage:
+
+::
+
+   eco: eco_b, 991 cells and 991 nets added, 32 pins reconnected
+   eco: 10 cells swept
+   eco: 975 new cells padded by 12 sites a side
+   eco: repair added 939 cells
+   eco: eco_b, cells added 1930, removed 10, resized 0, moved 0 of 41276 (0.00%)
+   eco_repair: routed ECO, before the repair
+   worst slack max -8.68
+   worst slack min 9.77
+   eco_repair: after the repair, routed
+   worst slack max -6.37
+   worst slack min 9.77
+
+The repair stage added no cell. With the sign-off command's timing eb32
+reads +4.85 ps of setup and +9.69 ps of hold (run m11). Its worst path runs
+from ``pend_ready[0]`` through the base's buffer on its output, the new
+inverter and OAI21 of the rewire, a buffer that the ECO's repair added and
+the base's next buffer into the round robin, and on through the issue to
+``u_spline/request_slot[7]``. The new inverter, OAI21 and buffer take
+59 ps of it at SS. The
+sign-off command's ``frozen`` check counts 1,930 cells added, 10 removed,
+none resized or moved and 2,901 nets rerouted.
+
 The picture below (``make image-eco-b``, written by ``flow/eco_image.py``
-from the DEFs of t9 and eb31) shows the centre of the top between the knot
-SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,684 of the
-1,802 added cells (1,682 of the ECO stage and 120 of its repair) that lie
-there in red, the removed ones in blue and the frozen cells in grey.
+from the DEFs of t11 and eb32) shows the centre of the top between the knot
+SRAMs, from x = 400 to 540 um and y = 100 to 150 um, with the 1,415 of the
+1,930 added cells that lie there in red, the removed ones in blue and the
+frozen cells in grey.
 
 .. image:: rip_top_eco_b.png
    :width: 700
