@@ -906,11 +906,11 @@ Figure                          Limit             Value
 ==============================  ================  ================
 Merge-loop slack, base          100 ps or more    153.6 ps (p6)
 Moved cells, ECO a              2 % or less       0 of 32,821 (m3)
-Moved cells, ECO b              2 % or less       0 of 40,247 (m9)
+Moved cells, ECO b              2 % or less       0 of 41,276 (m11)
 Moved cells, ECO c              0                 0 of 32,821 (ec1)
 Moved cells, ECO a with ECO c   0                 0 of 32,821 (ec9)
-Moved cells, ECO a with ECO b   2 % or less       0 (ea1 and m9)
-Moved cells, all three          2 % or less       0 (ec9 and m9)
+Moved cells, ECO a with ECO b   2 % or less       0 (ea1 and m11)
+Moved cells, all three          2 % or less       0 (ec9 and m11)
 ==============================  ================  ================
 
 12.2  ECO a (partition)

@@ -112,6 +112,9 @@ eb30    rip_top     ECO b on the span difference      -73.1      -167.4     +9.9
 eb31    rip_top     ECO b, rewire gates unpadded      +6.9       0          +9.6       n/a       n/a     n/a          9b3c3ec
 m9      most        eight levels on t9, record [30]   +23.5      0          +3.95      n/a       0       n/a          c6d7052
 m10     all         empty build, record [31]          +23.5      0          +3.95      n/a       0       n/a          c6d7052
+t11     rip_top     first-knot placement, GDS         +17.9      0          +9.9       n/a       0       n/a          fe02c3c
+eb32    rip_top     ECO b on t11                      -6.4       -7.2       +9.8       n/a       0       n/a          fe02c3c [32]
+m11     all         empty build, record [33]          +4.85      0          +3.95      n/a       0       n/a          7dd2bcd
 ======  ==========  ================================  =========  =========  =========  ========  ======  ===========  ============
 
 [1] Ideal clocks, before the clock tree. [2] Synthesized cell area with flops
@@ -175,6 +178,11 @@ run m9; the lowest setup is that of the ECO-b tops and the lowest hold that
 of the partitions. A first sign-off of the ECO-b top with the ECO-a
 partitions stopped at once on a missing make rule, mended in commit 3b31a79
 (``make_signoff_m9.rst``).
+[32] The router's timing after the repair stage; the sign-off command read
++4.85 ps and +9.69 ps on it (``eco_b.rst``, section 9).
+[33] Every layout built from an empty build folder, the partition's four to
+the DEF files of runs m6 to m10; the lowest setup is that of the ECO-b tops
+and the lowest hold that of the partitions (``make_signoff_m11.rst``).
 
 2  Records
 ==========
@@ -192,7 +200,7 @@ partitions stopped at once on a missing make rule, mended in commit 3b31a79
 * ``make_signoff_m2.rst``: make signoff from a clean checkout with the release bars, both levels PASS.
 * ``netlist_freeze.rst``: the frozen databases, cell counts, spare cells and the merge-loop reserve.
 * ``eco_a.rst``: ECO a on the frozen partition, and the ECO-a top.
-* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), the forms of the wait on the mended top (eb10 to eb21), the wait mended at K = 31 (eb22 to eb25), and ECO b on layout t9 (eb26 to eb31).
+* ``eco_b.rst``: ECO b on the frozen top, the patch at its change points (eb5 to eb8, tsb2), the superseded cone copy (eb1 to eb4), the forms of the wait on the mended top (eb10 to eb21), the wait mended at K = 31 (eb22 to eb25), ECO b on layout t9 (eb26 to eb31), and ECO b on layout t11 (eb32).
 * ``make_signoff_m3.rst``: make signoff from a clean checkout with every revision and the release bars, all PASS.
 * ``handoff.rst``: the hand-off files of release 1.1 with their checksums.
 * ``make_signoff_m4.rst``: make signoff from a clean checkout of release 1.1, every revision with the release bars, all PASS.
@@ -209,6 +217,8 @@ partitions stopped at once on a missing make rule, mended in commit 3b31a79
 * ``make_signoff_m8.rst``: the record run of the four ECO-b tops on the mended wait (eb25) and their own checks.
 * ``rip_top_t9.rst``: the top laid out again with the header watch (t9), and a trial with more room beside the arbiter (t10).
 * ``make_signoff_m9.rst``: the record runs of every level on layout t9 (m9, cut off, and m10 from an empty build folder) and their own checks.
+* ``rip_top_t11.rst``: the top laid out again with headers taken while no knot is stored placed from the first knot (t11).
+* ``make_signoff_m11.rst``: the record run of every level on layout t11 from an empty build folder, and its own checks.
 
 3  Release 1.0
 ==============
